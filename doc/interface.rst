@@ -1,0 +1,146 @@
+Mammoth-DFE interface
+=====================
+
+This document specifies what you see at the ports and registers of
+``mammoth_dfe``. The arithmetic behind the outputs is in
+``specification.rst``.
+
+Ports
+-----
+
+=================== ====== ========= ============================================================
+Port                Dir    Clock     Function
+=================== ====== ========= ============================================================
+``core_clk``        in               equalizer clock, 1.125 GHz
+``core_rst_n``      in               core reset, active low, asynchronous
+``fe_clk``          in               front-end clock, 172.2 MHz
+``fe_rst_n``        in               front-end reset, active low, asynchronous
+``cfg_clk``         in               register clock, 100 MHz
+``cfg_rst_n``       in               register reset, active low, asynchronous
+``rx_valid``        in     fe_clk    a sample is offered
+``rx_ready``        out    fe_clk    the block takes a sample (registered)
+``rx_chan[1:0]``    in     fe_clk    channel of the sample
+``rx_sample[9:0]``  in     fe_clk    sample, two's complement
+``rx_seg_sync``     in     fe_clk    on-time sample of the first segment-sync symbol
+``rx_field_sync``   in     fe_clk    as ``rx_seg_sync``, in the field-sync segment only
+``dec_valid``       out    core_clk  a final decision is offered (registered)
+``dec_ready``       in     core_clk  the outer deinterleaver takes it
+``dec_chan[1:0]``   out    core_clk  channel
+``dec_symbol[1:0]`` out    core_clk  decoded bits {X2, X1}
+``dec_seg_sync``    out    core_clk  data symbol 0 of a data segment
+``dec_field_sync``  out    core_clk  data symbol 0 of the first data segment of a field
+``reg_req``         in     cfg_clk   register request
+``reg_write``       in     cfg_clk   1 for a write
+``reg_addr[15:0]``  in     cfg_clk   register index
+``reg_wdata[31:0]`` in     cfg_clk   write data
+``reg_ack``         out    cfg_clk   one-cycle acknowledge (registered)
+``reg_rdata[31:0]`` out    cfg_clk   read data, valid with ``reg_ack``
+``scan_en``         in               scan shift enable
+``test_mode``       in               test mode, clock gates open
+``scan_in[7:0]``    in               scan chain inputs
+``scan_out[7:0]``   out              scan chain outputs
+=================== ====== ========= ============================================================
+
+A transfer on ``rx_`` and ``dec_`` takes place on a rising clock edge at
+which valid and ready are both 1. The sender holds the payload and valid
+until then. ``rx_ready`` does not depend on ``rx_chan`` in the same cycle: it
+is 1 only when every channel's FIFO can take a sample.
+
+Each channel's samples arrive as on-time and mid-symbol pairs, the on-time
+sample first, with the segment marks on the on-time sample. Samples of
+different channels may interleave in any order.
+
+Register port
+~~~~~~~~~~~~~
+
+You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and
+hold all four until the cycle in which ``reg_ack`` is 1. That cycle ends the
+access, and ``reg_rdata`` is valid in it for a read. ``reg_req`` may stay 1
+for the next access from the following cycle. ``reg_ack`` is never 1 without
+``reg_req``. An access takes several ``cfg_clk`` cycles, because it is
+carried out in the core domain.
+
+Registers
+---------
+
+Addresses are register indices. Unlisted indices read 0 and ignore writes.
+The channel number c is 0 to 3.
+
+=================== ======= ===============================================================
+Index               Access  Contents
+=================== ======= ===============================================================
+``0x0000``          RO      identification, ``0x4D444645``
+``0x0001``          RO      [4:0] feedback lanes L
+``0x0010 + 4c``     RW      CTRL: [0] freeze, [1] train enable, [2] decision-directed allowed
+``0x0011 + 4c``     RW      STEP: [7:0] mu_ff, [15:8] mu_fb
+``0x0012 + 4c``     RW      LOCK: [15:0] lock threshold, [31:16] unlock threshold
+``0x0013 + 4c``     RO      STATUS: [0] framed, [1] locked, [2] adapting, [3] write
+                            rejected (cleared by the read), [31:16] lock metric
+``0x1000 + 128c+k`` RW      feedforward coefficient k of channel c, k = 0 to 95
+``0x2000 + 512c+k`` RW      feedback coefficient k + 1 of channel c, k = 0 to 24 L - 1
+=================== ======= ===============================================================
+
+Reset values: CTRL ``0x6`` (adapting, training on, decision-directed allowed),
+STEP ``0x1010``, LOCK ``0x0600_0400``. Coefficients read back sign-extended to
+32 bits, and a write takes ``reg_wdata[15:0]``.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+A coefficient access takes a one-cycle bubble between two passes, in which
+the memory is read or written. A read returns the value that the memory holds
+in that cycle. For a channel that is adapting, the order of the read against
+that channel's updates is free, and the value is the coefficient of some pass
+between the request and the acknowledge.
+
+STATUS.adapting is 0 once CTRL.freeze is 1 and every pass of the channel that
+started without it has written back. A coefficient write to a channel whose
+STATUS.adapting is 1 is not carried out: it is acknowledged, the memory keeps
+its value, and STATUS bit 3 is set. To load coefficients, set CTRL.freeze,
+read STATUS until adapting is 0, write, and clear freeze.
+
+A change of CTRL, STEP or LOCK takes effect at the channel's next pass.
+
+Reset
+-----
+
+Each reset is asserted asynchronously at the pin, and both its assertion and
+its release are synchronized into its domain by two flops. In each domain the
+port is closed one cycle before the logic behind it is reset, and opened one
+cycle after that logic leaves reset. No port accepts or offers a transfer
+while the logic behind it is in reset, and a transfer in the clock edge at
+which the synchronized reset asserts completes normally.
+
+============ =================================================================================
+Reset alone  Effect
+============ =================================================================================
+fe_rst_n     ``rx_ready`` is 0 from the synchronized assertion. Every channel is flushed: the
+             samples in its FIFO are dropped, it becomes unframed and unlocked, its next pass
+             makes no update, and it pairs again from the next marked sample. Coefficients
+             and registers keep their values. ``rx_ready`` returns after the core has
+             acknowledged the flush, a few ``core_clk`` and ``fe_clk`` cycles after release.
+core_rst_n   ``dec_valid`` is 0 from the synchronized assertion, and the output FIFO is
+             emptied. The registers return to their reset values, and every channel is
+             flushed. ``rx_ready`` is 0 while the core is in reset and until the flush has
+             been acknowledged. After release the memory sweep of 128 cycles restores the
+             initial coefficients and clears the histories before the first pass. A pending
+             register access waits and is carried out after the sweep.
+cfg_rst_n    ``reg_ack`` is 0 from the synchronized assertion. An access in progress may be
+             carried out in the core, but is not acknowledged. A new request is taken after
+             release once the core has finished the previous one.
+============ =================================================================================
+
+FIFO pointers clear only while both ``fe_rst_n`` and ``core_rst_n`` are
+asserted, so that a reset of one domain never moves a pointer that the other
+samples.
+
+Ordering
+--------
+
+* Outputs of one channel leave in transmitted order. Outputs of different
+  channels leave in the order of their passes, which is round-robin among
+  channels that hold a sample pair.
+* Register accesses are carried out one at a time in the order of the
+  requests.
+* The memories are never read and written at one address in one cycle, by
+  schedule.

@@ -1,0 +1,240 @@
+Mammoth-DFE specification
+=========================
+
+Mammoth-DFE equalizes four 8-VSB channels in one block at 1.125 GHz. Each
+channel has a 96-tap T/2-spaced feedforward filter and a decision-feedback
+filter of 24 x L taps (L feedback lanes, 16 in this design) whose taps adapt
+by LMS every symbol. A 4-state trellis decoder with 12-phase code
+interleaving corrects the decisions that feed back, and gives the final
+decisions that leave the block. The block is hardened flat as one level,
+``mammoth_dfe``.
+
+The ports and registers are specified in ``interface.rst``. This document
+gives the signal format, the arithmetic that the reference model and the RTL
+share bit for bit, the units and their pipelines, the memories, the clocking
+and the floorplan.
+
+Signal format
+-------------
+
+The segment and field format, the trellis code and its 12-phase interleaving
+follow the Grand Alliance HDTV System Specification, section 6.2.
+
+* A segment has 836 symbols: 4 segment-sync symbols (+5, -5, -5, +5)
+  followed by 832 data symbols (section 6.2.1).
+* A field has 313 segments: one field-sync segment followed by 312 data
+  segments (section 6.2.1).
+* The field-sync segment carries, after its segment sync, the PN511
+  sequence in symbols 4 to 514 as binary levels +5 and -5 (section 6.2.2.5).
+  The block trains on the segment syncs and on the PN511 only. The three
+  PN63 sequences, whose middle polarity alternates, and the rest of the
+  segment are treated as unknown symbols.
+* Data symbols take the eight levels -7, -5, ..., +7. The pilot is removed
+  by the front end, so the block sees no DC offset.
+* Trellis coding uses twelve encoders on interleaved data symbols (section
+  6.2.2.4). Data symbols are counted from the first data symbol of a field,
+  across segment syncs, and data symbol q is coded by encoder q mod 12.
+  Because 832 is 4 mod 12, the first data symbol of data segment g belongs to
+  encoder 4g mod 12, and the previous symbol of every encoder across a
+  segment sync is 16 symbol periods back (12 data symbols and the 4 sync
+  symbols). Because 312 x 832 is 0 mod 12, a field again starts at encoder
+  0.
+
+PN511 generator
+~~~~~~~~~~~~~~~
+
+The reference gives the length of the training sequence but not its
+generator. The block generates it with a 9-bit Fibonacci register ``p`` for
+the polynomial x^9 + x^7 + x^6 + x^4 + x^3 + x + 1, preloaded with
+``9'b010000000`` before field-sync symbol 4. Each symbol takes bit ``p[8]``
+as its value (1 is +5, 0 is -5), then shifts ``p`` left by one with
+``p[8] ^ p[6] ^ p[5] ^ p[3] ^ p[2] ^ p[0]`` entering ``p[0]``.
+
+Trellis code
+~~~~~~~~~~~~
+
+Each encoder takes two bits (X2, X1) a symbol. X2 is precoded,
+Y2 = X2 xor Y2', where Y2' is the same encoder's previous Y2. X1 = Y1. The
+4-state code has state (S1, S0) and gives Z1 = Y1 and Z0 = S0. The next state
+is (Y1 xor S0, S1). The symbol level is 2 x (4 Z2 + 2 Z1 + Z0) - 7 with
+Z2 = Y2, so Z2 Z1 Z0 = 000 is -7 and 111 is +7.
+
+Symbol and sample numbering
+---------------------------
+
+Each symbol n of a channel arrives as two T/2 samples, the on-time sample
+``a`` = x[2n] and the mid-symbol sample ``b`` = x[2n+1]. The front end marks
+sample ``a`` of the first segment-sync symbol of every segment with
+``rx_seg_sync``, and of the field-sync segment with ``rx_field_sync`` as
+well. Samples are paired from a marked sample on: after reset, and after
+every flush of a channel, its samples are discarded until a sample with
+``rx_seg_sync`` arrives, and pairing starts with it.
+
+The pass for symbol n starts when x[2n] and x[2n+1] are both in the channel's
+FIFO. It produces the equalizer output for symbol s = n - 24, the cursor
+delay. Every later step of the pass (training reference, slicer, trellis
+decoder, output marks) uses the position of s. A field-sync mark on symbol n
+sets the position of s to segment 312, symbol 812, which is 24 symbol
+periods before the next field starts, so positions stay exact.
+
+A channel is *framed* from its first field-sync mark after reset or flush.
+Before that it has no position, equalizes in blind mode, writes slicer
+decisions, and neither decodes nor outputs.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``>>`` is an arithmetic shift
+(floor division by a power of two). ``sat_w(v)`` clamps v to a w-bit signed
+range.
+
+=============================== ======= ===============================================
+Quantity                        Bits    Scale
+=============================== ======= ===============================================
+sample x                        10      level k nominally at 32 k
+feedforward coefficient c       16      1.0 is 16384
+feedback coefficient b          16      1.0 is 16384
+decision d                      4       the level itself, -7 to +7, odd
+equalizer output y              12      level k at 128 k
+error e                         12      as y
+scaled error es                 12      as y times the step
+=============================== ======= ===============================================
+
+Equalizer output
+~~~~~~~~~~~~~~~~
+
+For the pass of symbol n (output symbol s = n - 24)::
+
+    ff = sum over k = 0..95   of (c[k] * x[2n+1-k]) >> 6
+    fb = sum over k = 1..24L  of (b[k] * d[s-k]) >> 1
+    y  = sat_12((ff + fb) >> 6)
+
+Each product is shifted before it is summed. The coefficients are the stored
+values at the start of the pass, before the pass's own update. Samples and
+decisions that were never written read as 0.
+
+Slicer and error
+~~~~~~~~~~~~~~~~
+
+The slicer decision is the nearest level,
+``ds = min(7, max(-7, 2 * (y >> 8) + 1))``.
+
+The error e depends on the symbol's position and the channel's mode:
+
+* training, where s is a segment-sync symbol or a PN511 symbol of a framed
+  channel with training enabled: ``e = sat_12(128 * r - y)`` with the known
+  level r;
+* decision-directed, where the channel is locked: ``e = sat_12(128 * ds - y)``;
+* constant modulus, otherwise: with ``yr = sat_8(y >> 5)``,
+  ``e = sat_12((yr * (592 - yr * yr)) >> 7)``. 592 is 16 x 37, and 37 is
+  E[a^4] / E[a^2] for the eight levels.
+
+The scaled errors are ``es_ff = sat_12((e * mu_ff) >> 6)`` and
+``es_fb = sat_12((e * mu_fb) >> 6)`` with the channel's 8-bit unsigned step
+sizes. In a pass whose channel is frozen both are 0.
+
+The decision written to the history for s is the known level r where s is a
+known symbol (segment sync, PN511) of a framed channel, and ``ds`` otherwise.
+
+Coefficient update
+~~~~~~~~~~~~~~~~~~
+
+The update is delayed by one pass of the same channel. The pass of symbol n
+writes back every coefficient of a channel that is not frozen::
+
+    c[k] = sat_16(c[k] + ((es_ff' * x[2n-1-k] + 2048) >> 12))     k = 0..95
+    b[k] = sat_16(b[k] + ((es_fb' * d'[s-1-k] + 64) >> 7))          k = 1..24L
+
+es_ff' and es_fb' are the scaled errors of the channel's previous pass (0
+after reset or flush). x[2n-1-k] is the datum that tap k saw in the previous
+pass. d'[s-1-k] is decision s-1-k as the history holds it at this pass, so a
+trellis correction made since the previous pass is used. A frozen channel's
+pass writes nothing back.
+
+Lock detector
+~~~~~~~~~~~~~
+
+Every pass of a framed channel updates the 16-bit metric
+``m = min(65535, m - (m >> 5) + |128 * ds - y|)``. An unlocked channel locks
+when m falls below its lock threshold and decision-directed mode is allowed,
+and a locked channel unlocks when m rises above its unlock threshold. Reset
+and flush leave the channel unlocked with m = 65535. The metric and the lock
+state are updated after the pass's error is chosen, so they act from the next
+pass.
+
+Trellis decoder
+~~~~~~~~~~~~~~~
+
+The decoder takes one add-compare-select step for every data symbol of a
+framed channel, in the phase p = (data symbol count in the field) mod 12. It
+does not step on sync symbols or on the field-sync segment.
+
+Branch metrics for the four subsets (Z1, Z0) use the two levels of the subset,
+v0 = 128 x (2 (2 Z1 + Z0) - 7) and v1 = v0 + 1024::
+
+    bm(Z1, Z0) = min(|y - v0|, |y - v1|) >> 4
+    z2(Z1, Z0) = 1 where |y - v1| < |y - v0|, else 0
+
+New state (N1, N0) has the predecessors (N0, 0) and (N0, 1). From (N0, S0) the
+branch has Z1 = N1 xor S0 and Z0 = S0::
+
+    cand(S0)  = pm[(N0, S0)] + bm(N1 xor S0, S0)
+    sel       = 1 where cand(1) < cand(0), else 0
+    pm'[N]    = cand(sel) - min over N of cand(sel of N)
+
+The path metrics are 12 bits, unsigned. The survivor of each state is a
+register of 16 entries of (Z2, Y1), newest first. State N takes its chosen
+predecessor's survivor, moves every entry down one place, and puts
+(z2(Z1, Z0), Z1) of its chosen branch in entry 0. Entry 15 falls out.
+
+The best state is the one with the least new metric (the lowest index on a
+tie). From it:
+
+* the early decision is for the previous step of phase p. With the best
+  state N, its chosen predecessor (N0, sel), and entry 1 (Z2, Y1) of N's new
+  survivor, the level is formed from Z2, Z1 = Y1 and Z0 = N0 xor Y1;
+* the final decision is entry 15 (Z2, Y1) of the best state's new survivor.
+  It is the decision for the step 15 steps back in phase p, which is 180 data
+  symbols back. The output symbol is (X2, X1) = (Z2 xor Z2', Y1), with Z2'
+  the previous final Z2 of phase p, which is then replaced.
+
+When a channel frames, its decoder starts afresh. In the first step of each
+phase after framing, the path metrics and survivors read as 0 and the phase's
+last-step record as invalid.
+
+Each (channel, phase) also keeps the symbol number of its last step. The
+early decision is written to that history entry when it is less than 24
+symbols old, and is dropped otherwise, since the entry has been copied
+forward by then. A correction made in the pass of symbol s is seen by every
+pass after it, which sets how many near taps use slicer decisions:
+
+=========================================================== ==================
+Position of s                                               Taps on slicer
+                                                            decisions
+=========================================================== ==================
+inside a segment                                            1 to 12
+last 12 data symbols before a segment sync                  1 to 16
+last 12 data symbols before a field sync                    all (never
+                                                            corrected)
+=========================================================== ==================
+
+Output
+~~~~~~
+
+A channel outputs one final decision for every step once 180 data symbols of
+its first framed field have been stepped. The first output is data symbol 0
+of that field. The step at data symbol q of a field (q = 832 g + i in data
+segment g) outputs data symbol q - 180, which may lie in the previous field.
+``dec_seg_sync`` is set where i = 180, on data symbol 0 of a data segment,
+and ``dec_field_sync`` where also g = 0. Outputs of one channel
+leave in transmitted order. Outputs of different channels interleave in
+pass order.
+
+Reset state of the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``core_rst_n`` a sweep of 128 cycles writes every memory word. All
+coefficients are 0 except the feedforward main tap c[49] = 16384, which
+multiplies x[2s], the on-time sample of the output symbol. Histories,
+survivors and path metrics are 0, and every phase's last-step record is
+invalid.
