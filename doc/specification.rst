@@ -77,9 +77,13 @@ decoder, output marks) uses the position of s. A field-sync mark on symbol n
 sets the position of s to segment 312, symbol 812, which is 24 symbol
 periods before the next field starts, so positions stay exact.
 
-A channel is *framed* from its first field-sync mark after reset or flush.
-Before that it has no position, equalizes in blind mode, writes slicer
-decisions, and neither decodes nor outputs.
+A channel is *framed* from its first field-sync mark after reset or flush,
+and the pass that takes the marked pair is already framed, with s at
+(312, 812). Before that the channel has no position, equalizes in blind mode,
+writes slicer decisions, and neither decodes nor outputs. A later field-sync
+mark sets the position again but does not restart the decoder. A mark on a
+mid-symbol sample is ignored. A flush keeps the sample and decision histories
+and their numbering, so a channel's symbol numbers run on across it.
 
 Arithmetic
 ----------
@@ -134,7 +138,8 @@ The scaled errors are ``es_ff = sat_12((e * mu_ff) >> 6)`` and
 sizes. In a pass whose channel is frozen both are 0.
 
 The decision written to the history for s is the known level r where s is a
-known symbol (segment sync, PN511) of a framed channel, and ``ds`` otherwise.
+known symbol (segment sync, PN511) of a framed channel, whether or not training
+is enabled, and ``ds`` otherwise.
 
 Coefficient update
 ~~~~~~~~~~~~~~~~~~
@@ -156,8 +161,9 @@ Lock detector
 
 Every pass of a framed channel updates the 16-bit metric
 ``m = min(65535, m - (m >> 5) + |128 * ds - y|)``. An unlocked channel locks
-when m falls below its lock threshold and decision-directed mode is allowed,
-and a locked channel unlocks when m rises above its unlock threshold. Reset
+when m < lock threshold and decision-directed mode is allowed, and a locked
+channel unlocks when m > unlock threshold. Clearing the decision-directed
+bit does not unlock a locked channel. Reset
 and flush leave the channel unlocked with m = 65535. The metric and the lock
 state are updated after the pass's error is chosen, so they act from the next
 pass.
@@ -182,7 +188,10 @@ branch has Z1 = N1 xor S0 and Z0 = S0::
     sel       = 1 where cand(1) < cand(0), else 0
     pm'[N]    = cand(sel) - min over N of cand(sel of N)
 
-The path metrics are 12 bits, unsigned. The survivor of each state is a
+State (S1, S0) has the index 2 S1 + S0, which orders the metrics and the
+survivors in memory and breaks ties. The path metrics are 12 bits, unsigned.
+A branch metric is at most 120 and every state reaches every other in two
+steps, so a normalized metric never exceeds 240. The survivor of each state is a
 register of 16 entries of (Z2, Y1), newest first. State N takes its chosen
 predecessor's survivor, moves every entry down one place, and puts
 (z2(Z1, Z0), Z1) of its chosen branch in entry 0. Entry 15 falls out.
@@ -196,11 +205,13 @@ tie). From it:
 * the final decision is entry 15 (Z2, Y1) of the best state's new survivor.
   It is the decision for the step 15 steps back in phase p, which is 180 data
   symbols back. The output symbol is (X2, X1) = (Z2 xor Z2', Y1), with Z2'
-  the previous final Z2 of phase p, which is then replaced.
+  the previous final Z2 of phase p. Every step replaces Z2' with the Z2 of its
+entry 15, whether or not it outputs.
 
 When a channel frames, its decoder starts afresh. In the first step of each
-phase after framing, the path metrics and survivors read as 0 and the phase's
-last-step record as invalid.
+phase after framing, the phase's path metric word and survivors read as 0, so
+the metrics, the previous final Z2 and the last-step record (invalid) all start
+from 0.
 
 Each (channel, phase) also keeps the symbol number of its last step. The
 early decision is written to that history entry when it is less than 24
@@ -233,8 +244,134 @@ pass order.
 Reset state of the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``core_rst_n`` a sweep of 128 cycles writes every memory word. All
-coefficients are 0 except the feedforward main tap c[49] = 16384, which
-multiplies x[2s], the on-time sample of the output symbol. Histories,
-survivors and path metrics are 0, and every phase's last-step record is
-invalid.
+After ``core_rst_n`` a sweep of 128 cycles writes every word of the
+coefficient and history memories. All coefficients are 0 except the
+feedforward main tap c[49] = 16384, which multiplies x[2s], the on-time sample
+of the output symbol. Histories are 0. The decoder's memories are not swept,
+because a channel that frames starts every phase afresh.
+
+Units
+-----
+
+================== ========= ==============================================================
+Unit               Domain    Function
+================== ========= ==============================================================
+input_stage        fe, core  The ``rx_`` bus and one asynchronous FIFO of 16 entries per
+                             channel. Pairs samples from a marked sample, and carries the
+                             flush handshake.
+scheduler          core      Picks the channel of each 24-cycle pass, round-robin among
+                             channels that hold a sample pair, whose previous pass ended at
+                             least 10 cycles ago, and for whose decisions the output FIFO has
+                             room. Inserts a one-cycle bubble for a coefficient access.
+channel_context    core      Per-channel state: pairing, framing, position, trellis phase,
+                             lock detector, previous scaled errors, PN511 generator, saved
+                             boundary data.
+ff_lane x 4        core      Feedforward multiply-accumulate and coefficient update. Lane i
+                             holds taps 24i to 24i + 23.
+fb_lane x L        core      Feedback multiply-accumulate and update. Lane l holds taps
+                             24l + 1 to 24l + 24.
+adder_tree         core      Sums the 4 + L lane sums into y, pipelined.
+slicer_error       core      Slicer decision, the error of the channel's mode, the scaled
+                             errors.
+trellis_decoder    core      One time-shared 4-state add-compare-select for 4 channels x 12
+                             phases. Writes early decisions back, gives final decisions.
+output_stage       core      Output FIFO of 16 entries and the ``dec_`` bus.
+register_port      cfg, core Request/acknowledge handshake into the core domain, and the
+                             register file.
+================== ========= ==============================================================
+
+Throughput
+~~~~~~~~~~
+
+A pass reads every coefficient of a channel once, one per lane and cycle, so
+it takes 24 cycles. At 888.8 ps that is 21.33 ns a channel-symbol, or
+46.88 M channel-symbols/s. Four channels at 10.762 Msymbols/s need
+43.05 M/s, which leaves 8.9% for register bubbles and arrival jitter. A
+channel's passes start at least 34 cycles apart (24 cycles of pass and a gap
+of 10), so one channel alone runs at up to 33.1 M/s, three times its symbol
+rate. The ``rx_`` bus carries one sample per ``fe_clk`` cycle, 172.2 MS/s
+against 86.1 MS/s for four channels.
+
+Decision loop
+~~~~~~~~~~~~~
+
+After the last partial product of a pass, the tentative decision must be in
+the decision history and the scaled error at the update lanes within 8
+cycles, because the channel's next pass may start 10 cycles after the last
+read and reads that decision at its cycle 0. The budget is one cycle for the
+lane sum, two for the adder tree, one for the slicer and error, one for the
+history write and the error scaling, and two for distribution to the lanes,
+with one spare.
+
+Memories
+--------
+
+All nine memories are two-clock 1R1W macros (``fakeregfile``) with both
+clocks on ``core_clk``. Read data is registered inside the macro and valid
+218 ps after the clock edge. Only a typical view exists, so timing derates the
+macros by 10%. Each macro's clock is gated in cycles in which it neither
+reads nor writes.
+
+==================== ======== ================== =====================================================
+Bank                 Macro    Address            Word
+==================== ======== ================== =====================================================
+``fb_coef0..3``      128x64   24c + j            coefficient of lane 4b + f, tap 24(4b + f) + 1 + j in
+                                                 bits 16f + 15 to 16f
+``ff_coef``          128x64   24c + j            lane i, tap 24i + j, in bits 16i + 15 to 16i
+``sample_hist``      128x64   32c + (m mod 32)   x[m - 24i] in bits 16i + 9 to 16i
+``decision_hist``    128x64   32c + (s mod 32)   d[s - 24l] in bits 4l + 3 to 4l
+``trellis_surv``     128x64   32c + 2p + h       survivors of states 2h and 2h + 1, 32 bits each,
+                                                 entry e in bits 2e + 1 to 2e as (Z2, Y1)
+``path_metric``      64x64    12c + p            four 12-bit metrics, the previous final Z2 (bit 48),
+                                                 the last step's symbol number (bits 59 to 49) and its
+                                                 valid bit (bit 60)
+==================== ======== ================== =====================================================
+
+A new history word is the word 24 entries older with its fields moved up one
+place and the new value in field 0. The older word is read during the pass in
+any case, so writing history costs no read. A pass reads sample words 2n + 1
+down to 2n - 22 and decision words s - 1 down to s - 24, and the rings of 32
+words hold them with room for the two words being written. Because later
+words copy field 0 forward, a trellis correction is a single masked write,
+provided it lands before the pass that copies the word.
+
+Read and write never meet at one address in one cycle. Coefficient word
+(c, j) is read in cycle j of the channel's pass and written back a few cycles
+later, and the channel's next pass starts at least 34 cycles after the last
+one. History reads and writes of one pass use different words, and a
+correction lands between the channel's passes.
+
+Clocks, resets and modes
+------------------------
+
+============ ========================== ================ ===============================================
+Clock        Source                     Period           Domain
+============ ========================== ================ ===============================================
+core_clk     demodulator PLL, south     888.8 ps         equalizer, trellis decoder, memories, FIFO read
+             edge beside the keep-out                    sides, register file, output stage
+fe_clk       front-end timing recovery, 5.807 ns         FIFO write sides and the ``rx_`` bus
+             west edge
+cfg_clk      register fabric, north     10 ns            the ``reg_`` handshake
+             edge
+============ ========================== ================ ===============================================
+
+The three clocks are asynchronous to each other. Each domain has its own
+active-low reset, which a two-flop synchronizer takes into the domain on
+assertion and on release. The logic behind it is reset synchronously, so
+every flop can be a scan flop. The port of each domain closes one cycle before
+its logic is reset, and opens one cycle after its logic leaves reset, which
+``interface.rst`` states in full.
+
+Crossings are of three kinds: Gray-coded FIFO pointers through two-flop
+synchronizers, FIFO words and register data that are read only behind a
+synchronized pointer or handshake, and reset and handshake levels through
+two-flop synchronizers. Each is bounded by a maximum delay of one
+``core_clk`` period.
+
+In ``func`` mode ``test_mode`` is 0. In ``shift`` mode all three clocks run at
+100 MHz, with ``scan_en`` and ``test_mode`` at 1. Every clock gate is an
+integrated clock gate whose test enable is ``test_mode``. Scan chains never
+mix clock domains, so they need no lockup latches.
+
+Timing is signed off for setup at SS (0.63 V, 100 C) and for hold at FF and
+SS. Power and IR drop are taken at TT.

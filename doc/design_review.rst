@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later from the plan alone. Every finding below has its failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Testbench runs are named by their ``+test=`` value. A run marked *pending*
+belongs to a stage that has not been built yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Early trellis decisions written 12 entries back land on sync symbols
+       and on other phases for the first data symbols of every segment, and
+       on live ring words after a field sync.
+     - serious
+     - Each (channel, phase) records the symbol number of its last step, the
+       correction goes to that entry, and it is dropped when the entry is 24
+       or more symbols old.
+     - ``history`` and ``training`` runs (decisions and every coefficient
+       against the model across segment and field syncs)
+   * - 2
+     - The last feedback tap and the last two feedforward taps have no datum
+       for their delayed update in the pass that updates them.
+     - serious
+     - Each channel keeps the data that lane L-1 read at cycle 23 and lane 3
+       at cycles 22 and 23 for its next pass.
+     - ``training`` run (coefficients 94, 95 and 384 against the model)
+   * - 3
+     - A register slot frees the read port but its write meets the
+       write-back of a word read earlier, and a register write between a
+       read and its write-back is overwritten.
+     - moderate
+     - The bubble frees the write port when it reaches the write-back stage.
+       Coefficient writes are carried out only for a channel whose
+       adaptation has stopped, and are otherwise rejected with a status bit.
+     - ``registers`` run
+   * - 4
+     - A handshake register reset synchronously keeps offering a transfer
+       for up to one clock after its reset asserts.
+     - serious
+     - Superseded by case 3 of the second review: the port is closed by a
+       registered enable before the domain's reset takes effect.
+     - ``reset_fe``, ``reset_core``, ``reset_cfg`` runs
+   * - 5
+     - A one-domain reset clears a Gray pointer in one step, so the other
+       domain can capture a pointer that never existed.
+     - serious
+     - No reset of one domain moves a pointer that the other samples. The
+       surviving side flushes by copying the synchronized write pointer,
+       and pointers clear only while both domains are in reset.
+     - ``reset_fe``, ``reset_core``, ``reset_order`` runs
+   * - 6
+     - A -100 ps macro clock offset made of buffer delay cannot stay within
+       15 ps of its written value at both SS and FF.
+     - serious
+     - Superseded by case 6 of the second review.
+     - offset report after clock tree synthesis (*pending*)
+   * - 7
+     - A hand-built H-tree does not balance gated branches (84 ps of skew
+       against 80 ps allowed).
+     - serious
+     - A placed trunk to the die centre, with the tree builder below it.
+     - insertion-delay and skew report after clock tree synthesis
+       (*pending*)
+   * - 8
+     - The IR analysis adds 1.5 mW to about 6 mW of macro clock power, so a
+       single stripe over a macro drops about half the budget.
+     - moderate
+     - The grid is sized for 7.5 mW a macro with fine M5 stripes over each
+       macro, and idle macro clocks are gated.
+     - sign-off IR check on the first routed design (*pending*)
+   * - 9
+     - The first floorplan stacked three macros in a 105 um column and
+       faced one bank's pins into another.
+     - minor
+     - Four columns of two macros, pins facing the lanes, lower macros on
+       the south edge.
+     - floorplan and placement run with its congestion map
+   * - 10
+     - The value of a decision used by a delayed update was unstated, so a
+       model and the RTL could use different ones.
+     - minor
+     - The update uses the decision as the history holds it in the updating
+       pass, corrections included.
+     - ``training`` and ``history`` runs
+
+Second review
+-------------
+
+The second review worked cases through the plan alone. Four held and are
+fixed. Two rested on the later 828-symbol segment, not on the 832 data
+symbols of the Grand Alliance HDTV System Specification, section 6.2.1, that
+the block implements. With 832 data symbols every encoder's previous symbol
+across a segment sync is exactly 16 periods back and the decoder steps in
+transmitted order, so those cases do not arise here. The model checks both
+facts, and the testbench compares every output in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3
+     - A reset that asserts just before a clock edge drops ``dec_valid``,
+       ``reg_ack`` or ``rx_ready`` inside the setup window of running logic
+       that is not being reset, which can corrupt its state.
+     - serious
+     - Reset assertion is synchronized as well as release. The port closes
+       on a registered enable one cycle before the domain's logic is reset.
+     - ``reset_fe``, ``reset_core``, ``reset_cfg`` runs, with the reset
+       asserted at several offsets from the clock edge
+   * - 4
+     - The cursor delay and the starting tap were undefined, so an early
+       echo cannot be cancelled, or a start of all zeros never adapts.
+     - serious
+     - The output symbol is 24 symbols behind the newest sample, the main
+       tap c[49] starts at 1.0, and every position is taken for the output
+       symbol.
+     - ``training`` run with a pre-cursor echo
+   * - 5
+     - After a reset of one domain, a flushed odd sample leaves the T/2
+       samples paired across symbols for good.
+     - serious
+     - After every reset or flush a channel discards samples until one with
+       a segment mark, and pairs from it.
+     - ``reset_fe`` run, reset between the two samples of a symbol
+   * - 6
+     - A written offset of -50 ps leaves a window of about 1.4 ps at SS for
+       the offset to stay within 15 ps at FF as well.
+     - serious
+     - The offset is written at -30 ps, which allows -27.3 to -45 ps at SS.
+       The tree aims at about -36 ps.
+     - offset report after clock tree synthesis (*pending*)

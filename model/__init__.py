@@ -1,0 +1,1 @@
+# Mammoth-DFE reference model
