@@ -1,0 +1,44 @@
+#!/bin/sh
+# Trellis decoder unit test against the reference model
+#
+# Usage: tests/unit/run_trellis_decoder.sh [SEED]
+# MEMORY_FILES replaces the memory wrappers and macro models in the build.
+set -eu
+
+cd "$(dirname "$0")/../.."
+seed=${1:-1}
+build=build/unit_trellis
+
+# Write the vectors from the model
+python3 tests/unit/trellis_vectors.py --seed "$seed" --out tests/cases/unit_trellis
+
+# Collect the sources
+memory_files=${MEMORY_FILES:-"rtl/sram_64x64.sv rtl/sram_128x64.sv rtl/clock_gate.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv tests/unit/ICGx2_ASAP7_75t_L.sv"}
+for file in $memory_files; do
+    if [ ! -f "$file" ]; then
+        echo "run_trellis_decoder: missing $file" >&2
+        exit 1
+    fi
+done
+
+# Build the testbench
+echo "run_trellis_decoder: building in $build"
+mkdir -p "$build"
+verilator --binary --timing --assert --timescale 1ns/1ps --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style \
+    --top-module trellis_decoder_tb --Mdir "$build" --build-jobs 2 \
+    rtl/trellis_branch_metric.sv rtl/trellis_acs.sv rtl/trellis_decoder.sv \
+    $memory_files tests/unit/trellis_decoder_tb.sv > "$build/build.log" 2>&1 || {
+    tail -n 30 "$build/build.log" >&2
+    exit 1
+}
+
+# Run it and require the pass line
+echo "run_trellis_decoder: running"
+"$build/Vtrellis_decoder_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +period_ns=0.8888 > "$build/run.log" 2>&1 || true
+cat "$build/run.log"
+if ! grep -q '^BENCH PASS$' "$build/run.log" || grep -q 'BENCH FAIL\|Assertion failed\|%Error' "$build/run.log"; then
+    echo "run_trellis_decoder: FAILED" >&2
+    exit 1
+fi
+echo "run_trellis_decoder: passed"
