@@ -1,0 +1,32 @@
+# Scan ports
+
+source /opt/signoff/sdc.tcl
+
+# In scan shift, chains 0 to 5 are clocked by core_clk, chain 6 by fe_clk and chain 7 by cfg_clk, and
+# each chain end has the 4.0 ns budget. In functional mode the chains carry no data, and every scan
+# port takes 40% of the core_clk period (the same share), so that the layout flow, which leaves scan_en
+# free, times and hold-repairs the shift paths.
+if {$sdc_mode eq "shift"} {
+    set scan_chains {core_clk {0 1 2 3 4 5} fe_clk {6} cfg_clk {7}}
+} else {
+    set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
+}
+set scan_share 0.4
+
+foreach {clock chains} $scan_chains {
+    set budget [expr {$scan_share * [get_property [get_clocks $clock] period]}]
+    set chain_inputs [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
+    set chain_outputs [get_ports [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]]
+
+    # Budget the chain ends against the mean register arrival
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $budget $chain_inputs
+    set_input_delay {*}$outside -min 0 $chain_inputs
+    set_output_delay {*}$outside -max $budget $chain_outputs
+    set_output_delay {*}$outside -min 0 $chain_outputs
+}
+
+# Budget the scan enable on core_clk. Its paths into fe_clk and cfg_clk flops are crossings.
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max [expr {$scan_share * [get_property [get_clocks core_clk] period]}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

@@ -1,0 +1,58 @@
+# Placement of mammoth_dfe
+
+source flow/load.tcl
+source flow/settings/place.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Buffer the ports. buffer_ports passes over inputs under case analysis (test_mode), so those get a
+# buffer of their own.
+buffer_ports -inputs -outputs
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_name $port]
+    set net [$block findNet $name]
+    if {$name in {core_clk fe_clk cfg_clk} || $net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_input -net_name ${name}_buffered
+}
+
+# Place globally, timing- and routability-driven
+set_placement_padding -global -left $place_padding -right $place_padding
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Repair slew, capacitance and long wires
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+
+# Legalize, then repair setup at SS
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_max_passes
+detailed_placement
+check_placement -verbose
+
+# Check the stage
+source flow/checks.tcl
+source flow/settings/floorplan.tcl
+check_constraints $flow_dir/reports/place_check_setup.rpt
+check_macros $macro_orientations
+check_supplies 0
+
+# Report setup at SS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 \
+    > $flow_dir/reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 40 -sort_by_slack -format end -digits 1 \
+    > $flow_dir/reports/place_setup_ends.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+source flow/summary.tcl
+write_summary $flow_dir/reports/place_summary.txt
+check_slvt_share $flow_dir/reports/place_summary.txt $slvt_share_limit
+
+# Save the stage
+write_db $flow_dir/place.odb
+write_def $flow_dir/place.def
+write_verilog $flow_dir/place.v

@@ -1,0 +1,71 @@
+# Floorplan
+
+# Outline
+set target_utilization 0.54
+set aspect_ratio 1.6
+
+# The core's south edge lies at 2.16 um, where the rows (0.27 um) meet the M4 tracks (0.048 um), so
+# that the south macros sit flush with the core edge and their pins on track.
+set core_margin_x 1.08
+set core_margin_y 2.16
+set core_height_step 0.27
+set macro_track_pitch 0.048
+
+# PLL keep-out, centred on the south edge
+set keepout_share 0.08
+set keepout_aspect 1.42
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set keepout_route_margin 0.54
+
+# Gap between the keep-out and the macro columns that flank it, which holds core_clk and core_rst_n
+set keepout_gap 2.16
+
+# Macros: halo, orientations, and the rows' distance from the keep-out
+set macro_halo 1.08
+set macro_orientations {R0 MY}
+set keepout_row_margin 1.08
+
+# Edge strips for the input FIFOs (west) and the output stage (east). Rows narrower than 14 um get no
+# taps beside a macro, so a strip is at least 15 um wide.
+set strip_min_width 15.0
+set input_units {u_input_stage}
+set output_units {u_output_stage}
+
+# Macro columns from west to east: north macro, south macro, and the side that their pins face
+set macro_columns {
+    {u_sample_hist.u_macro  u_ff_coef.u_macro      east}
+    {u_fb_coef0.u_macro     u_fb_coef1.u_macro     west}
+    {u_fb_coef2.u_macro     u_fb_coef3.u_macro     east}
+    {u_trellis_surv.u_macro u_path_metric.u_macro  west}
+}
+set centre_macro u_decision_hist.u_macro
+set centre_facing west
+
+# Pins: horizontal and vertical layers, and the groups by side
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_groups {
+    west  {rx_* fe_clk fe_rst_n}
+    east  {dec_*}
+    north {reg_* cfg_clk cfg_rst_n}
+}
+set keepout_pins {core_clk core_rst_n}
+set scan_pins {scan_en test_mode scan_in* scan_out*}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 10.8
+set macro_m5_width 0.12
+set macro_m5_spacing 0.28
+set macro_m5_pitch 1.04
+set macro_m5_offset 0.2
+set m6_m7_cut_pitch {0.34 0.08}

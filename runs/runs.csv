@@ -1,0 +1,5 @@
+run,design,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_pct,die_um,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_area_um2,record
+01,stand-in netlist,place,19483,20760,4501,10.4,55.0,138.5 x 86.7,41.7,0.0,not run,not run,not run,3324.9,01_flow_bringup.rst
+02,stand-in netlist,place,19483,20770,4501,8.7,55.7,140.3 x 87.5,42.4,0.0,not run,not run,not run,3329.3,02_early_constraints.rst
+03,rtl/files.f FB_LANES=16,place,30293,32018,6524,11.4,55.8,158.0 x 98.8,53.2,0.0,not run,not run,not run,5000.4,03_first_synthesis.rst
+04,rtl/files.f FB_LANES=16,place,30343,31966,6530,8.5,55.7,158.2 x 98.8,52.0,0.0,not run,not run,not run,4992.7,04_keepout_margin.rst

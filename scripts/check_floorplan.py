@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+"""Floorplan and scan targets of a placed mammoth_dfe DEF."""
+
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+import tomllib
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SETTINGS = ["platform", "synth", "floorplan", "scan"]
+LIMITS = ROOT / "signoff" / "mammoth_dfe.limits.toml"
+LAYERS = [f"M{level}" for level in range(1, 10)]
+
+# Tolerances of the checks
+UTILIZATION_POINTS = 3.0
+KEEPOUT_POINTS = 1.0
+ASPECT_SHARE = 0.02
+KEEPOUT_PIN_REACH = 15.0
+SCAN_SHARE = 0.95
+FLUSH = 0.001
+
+# Output pins of the ASAP7 cells that can drive a chain link
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+
+
+def read_settings():
+    """Return the flow settings as lists of words, by evaluating them in tclsh."""
+    script = "package require json::write\n"
+    script += "".join(f"source flow/settings/{name}.tcl\n" for name in SETTINGS)
+    script += """
+set values {}
+foreach name [lsort [info globals]] {
+    if {$name in {env argv argv0 argc tcl_interactive tcl_version tcl_patchLevel tcl_library auto_path
+                  tcl_pkgPath tcl_platform errorInfo errorCode auto_index}} continue
+    if {[array exists $name]} continue
+    lappend values $name [json::write array {*}[lmap word [set $name] { json::write string $word }]]
+}
+puts [json::write object {*}$values]
+"""
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT, check=True)
+    return json.loads(result.stdout)
+
+
+def read_sizes(lef_dir):
+    """Return the size of each master in the platform's LEF files, in microns."""
+    sizes = {}
+    for path in sorted(pathlib.Path(lef_dir).glob("*.lef")):
+        master = None
+        for line in path.read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes.setdefault(master, (float(words[1]), float(words[3])))
+    return sizes
+
+
+def read_def(path):
+    """Return the parts of a DEF that the checks need."""
+    text = pathlib.Path(path).read_text()
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "layers": set(), "nets": {}}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
+    design["die"] = [float(value) / units for value in box]
+
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, rows, step_x, step_y = (int(value) for value in match.groups())
+        design["rows"].append((x / units, y / units, (x + count * step_x) / units))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if place:
+            status, x, y, orient = place.groups()
+            design["components"][name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+        else:
+            design["components"][name.replace("\\", "")] = (master, None, None, None)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.M | re.S):
+        name, net, rest = match.groups()
+        if "+ SPECIAL" in rest:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        if place:
+            design["pins"][name.replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units)
+
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for match in re.finditer(r"^\s*- (LAYER (\S+)|PLACEMENT)(.*?);", blockages.group(1), re.M | re.S):
+            kind = match.group(2) or "PLACEMENT"
+            soft = "+ SOFT" in match.group(3) or "+ PARTIAL" in match.group(3)
+            for rect in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(3)):
+                design["blockages"].append((kind, soft, [int(value) / units for value in rect.groups()]))
+
+    design["supply_wires"] = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        wire = re.compile(r"(?:ROUTED|NEW) (M\d+) (\d+) [^()]*\( (-?\d+) (-?\d+)[^)]*\) \( (\*|-?\d+) (\*|-?\d+)")
+        for match in wire.finditer(section.group(1)):
+            layer, width, x0, y0, x1, y1 = match.groups()
+            x0, y0, half = int(x0), int(y0), int(width) / 2
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            box = [min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half]
+            design["supply_wires"].append((layer, [value / units for value in box]))
+
+    for name in ("SPECIALNETS", "NETS"):
+        section = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        if section:
+            design["layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d+)", section.group(1)))
+            if name == "NETS":
+                for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1), re.M | re.S):
+                    pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+                    design["nets"][match.group(1)] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+    return design
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def scan_source(design, flop):
+    """Return the flop or port whose output reaches the SI pin of a flop, through buffers and inverters."""
+    if "drivers" not in design:
+        design["drivers"] = {}
+        design["net_of"] = {}
+        for net, pins in design["nets"].items():
+            for inst, pin in pins:
+                design["net_of"][(inst, pin)] = net
+                if pin in OUTPUT_PINS or inst == "PIN":
+                    design["drivers"][net] = (inst, pin)
+    net = design["net_of"].get((flop, "SI"))
+    for _ in range(64):
+        inst, pin = design["drivers"].get(net, (None, None))
+        if inst is None or inst == "PIN":
+            return pin
+        master = design["components"].get(inst, ("",))[0]
+        if not master.startswith(("BUF", "INV")):
+            return inst
+        net = design["net_of"].get((inst, "A"))
+    return None
+
+
+def row_height(design):
+    """Height of a row, from the spacing of the row origins."""
+    heights = sorted({row[1] for row in design["rows"]})
+    steps = [round(upper - lower, 4) for lower, upper in zip(heights, heights[1:]) if upper > lower]
+    return min(steps) if steps else 0.27
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
+        if not passed:
+            self.failed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed_def", help="placed DEF of mammoth_dfe")
+    args = parser.parse_args()
+
+    print(f"check_floorplan: reading the settings and {args.placed_def}")
+    settings = read_settings()
+    value = lambda name: settings[name][0]
+    sizes = read_sizes(value("lef_dir"))
+    design = read_def(args.placed_def)
+    report = Report()
+
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
+    core = [min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + row_height(design)]
+    macro_names = set(settings["macro_names"])
+
+    # Outline
+    aspect = die_width / die_height
+    target_aspect = float(value("aspect_ratio"))
+    report.check("outline", abs(aspect / target_aspect - 1) <= ASPECT_SHARE,
+                 f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} against {target_aspect}")
+
+    # Keep-out
+    keepouts = [box for kind, soft, box in design["blockages"] if kind == "PLACEMENT" and not soft]
+    if len(keepouts) != 1:
+        report.check("keep-out", False, f"{len(keepouts)} hard placement blockages, one expected")
+        keepout = None
+    else:
+        keepout = keepouts[0]
+        share = 100 * (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) / (die_width * die_height)
+        target_share = 100 * float(value("keepout_share"))
+        centre = (keepout[0] + keepout[2]) / 2 - (die_x0 + die_x1) / 2
+        report.check("keep-out", abs(share - target_share) <= KEEPOUT_POINTS and keepout[1] == die_y0 and abs(centre) < 1.0,
+                     f"{keepout[2] - keepout[0]:.2f} x {keepout[3] - keepout[1]:.2f} um, {share:.1f}% of the die, "
+                     f"{centre:+.2f} um off the centre of the south edge")
+        layers = {kind for kind, soft, box in design["blockages"] if kind != "PLACEMENT" and box[0] <= keepout[0]
+                  and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}
+        missing = [layer for layer in settings["keepout_layers"] if layer not in layers]
+        report.check("keep-out routing", not missing,
+                     f"routing blockages on {', '.join(sorted(layers)) or 'no layer'}" + (f", missing {', '.join(missing)}" if missing else ""))
+        inside = [name for name, (master, x, y, orient) in design["components"].items()
+                  if x is not None and master in sizes
+                  and overlaps((x, y, x + sizes[master][0], y + sizes[master][1]), keepout)]
+        report.check("keep-out empty", not inside,
+                     "no cell in it" if not inside else f"{len(inside)} cells in it, such as {inside[0]}")
+        crossing = [layer for layer, box in design["supply_wires"] if overlaps(box, keepout)]
+        report.check("keep-out grid", not crossing,
+                     f"none of {len(design['supply_wires'])} supply wires enters it" if not crossing
+                     else f"{len(crossing)} supply wires enter it, on {', '.join(sorted(set(crossing)))}")
+
+    # Utilization of the core less the keep-out
+    used = sum(sizes[master][0] * sizes[master][1] for master, *place in design["components"].values()
+               if master in sizes and not master.startswith("FILLER") and not master.startswith("DECAP"))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if keepout:
+        inner = [max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3])]
+        core_area -= max(0.0, inner[2] - inner[0]) * max(0.0, inner[3] - inner[1])
+    utilization = 100 * used / core_area
+    target = 100 * float(value("target_utilization"))
+    report.check("utilization", abs(utilization - target) <= UTILIZATION_POINTS,
+                 f"{utilization:.1f}% of the core less the keep-out, target {target:.0f}%")
+
+    # Macros: orientation, south row flush with the core, inner columns against the keep-out
+    allowed = {"R0": "N", "MY": "FN", "R180": "S", "MX": "FS"}
+    orientations = {allowed[name] for name in settings["macro_orientations"]}
+    macros = {name: place for name, place in design["components"].items() if place[0] in macro_names}
+    turned = [f"{name} {place[3]}" for name, place in macros.items() if place[3] not in orientations]
+    report.check("macro orientation", len(macros) == 9 and not turned,
+                 f"{len(macros)} macros, " + (f"turned: {', '.join(turned)}" if turned else f"all {' or '.join(sorted(orientations))}"))
+    columns = [row.split() for row in settings["macro_columns"]]
+    lifted = [south for north, south, facing in columns if south not in macros or abs(macros[south][2] - core[1]) > FLUSH]
+    report.check("macro columns", not lifted,
+                 "south macros flush with the core edge" if not lifted else f"not flush: {', '.join(lifted)}")
+    if keepout and len(columns) == 4:
+        gap = float(value("keepout_gap"))
+        west = macros.get(columns[1][1])
+        east = macros.get(columns[2][1])
+        flank = (west and abs(west[1] + sizes[west[0]][0] + gap - keepout[0]) < 0.1
+                 and east and abs(east[1] - gap - keepout[2]) < 0.1)
+        report.check("keep-out flanks", bool(flank), f"{columns[1][1]} and {columns[2][1]} {gap} um from the keep-out")
+
+    # Pin sides
+    def side(x, y):
+        gaps = {"west": x - die_x0, "east": die_x1 - x, "south": y - die_y0, "north": die_y1 - y}
+        return min(gaps, key=gaps.get)
+
+    expected = {}
+    for group_side, patterns in zip(settings["pin_groups"][0::2], settings["pin_groups"][1::2]):
+        for pattern in patterns.split():
+            expected[pattern] = group_side
+    for pattern in settings["keepout_pins"] + settings["scan_pins"]:
+        expected[pattern] = "south"
+    wrong = []
+    for pin, (x, y) in design["pins"].items():
+        base = re.sub(r"\[\d+\]$", "", pin)
+        want = next((group for pattern, group in expected.items()
+                     if re.fullmatch(pattern.replace("*", ".*"), base) or re.fullmatch(pattern.replace("*", ".*"), pin)), None)
+        if want is None:
+            wrong.append(f"{pin} has no side")
+        elif side(x, y) != want:
+            wrong.append(f"{pin} on {side(x, y)}, not {want}")
+        elif keepout and pin in settings["keepout_pins"] and min(abs(x - keepout[0]), abs(x - keepout[2])) > KEEPOUT_PIN_REACH:
+            wrong.append(f"{pin} is not beside the keep-out")
+    report.check("pin sides", not wrong and len(design["pins"]) > 0,
+                 f"{len(design['pins'])} pins on their sides" if not wrong else "; ".join(wrong[:6]))
+
+    # Scan flops and chains
+    flops = {name: place[0] for name, place in design["components"].items() if re.match(r"(DFF|SDF)", place[0])}
+    scan = [name for name, master in flops.items() if master.startswith("SDF")]
+    share = len(scan) / max(1, len(flops))
+    report.check("scan flops", share >= SCAN_SHARE, f"{len(scan)} of {len(flops)} flops are scan flops ({100 * share:.1f}%)")
+    looped = sum(1 for name in scan if scan_source(design, name) == name)
+    stitched = looped == 0 and len(scan) > 0
+    chains_expected = value("chains_expected") == "1"
+    if stitched:
+        report.check("scan chains", True, f"stitched, {value('scan_chain_count')} chains expected")
+    else:
+        report.check("scan chains", not chains_expected,
+                     f"not yet stitched: {looped} scan flops hold their own QN on SI"
+                     + ("" if not chains_expected else ", and chains are expected"))
+
+    # Routing layers
+    limits = tomllib.loads(LIMITS.read_text())
+    top = limits.get("routing", {}).get("top_layer")
+    highest = max(design["layers"], key=LAYERS.index) if design["layers"] else None
+    ok = (value("max_routing_layer") == top == "M7" and LAYERS.index(value("min_routing_layer")) >= 0
+          and (highest is None or LAYERS.index(highest) <= LAYERS.index(top)))
+    report.check("routing layers", ok,
+                 f"flow {value('min_routing_layer')} to {value('max_routing_layer')}, limit {top}, highest wire {highest}")
+
+    if report.failed:
+        print(f"check_floorplan: {report.failed} checks failed")
+        sys.exit(1)
+    print("check_floorplan: all checks passed")
+
+
+if __name__ == "__main__":
+    main()
