@@ -78,11 +78,11 @@ ci-flow: place
 ci-signoff:
 	signoff run signoff/mammoth_dfe.toml --only lock,design,bench
 
-ci: ci-signoff ci-flow eqcheck early check-floorplan
+ci: ci-signoff ci-flow equivalence early check-floorplan
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(PLACED)
-	@echo "eqcheck: $(FLOW_DIR)/place.v against $(RTL_LIST), log in $(EQUIV_DIR)/run.log"
+equivalence: $(PLACED)
+	@echo "equivalence: $(FLOW_DIR)/place.v against $(RTL_LIST), log in $(EQUIV_DIR)/run.log"
 	@$(call equiv_run,$(FLOW_DIR)/place.v)
 
 # Sign-off's early checks on the placed design
@@ -107,4 +107,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place ci-flow ci-signoff ci eqcheck early check-floorplan picture FORCE
+.PHONY: all synth floorplan place ci-flow ci-signoff ci equivalence early check-floorplan picture FORCE

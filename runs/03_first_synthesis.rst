@@ -2,7 +2,7 @@ Run 03: first synthesis of the RTL
 ==================================
 
 The first netlist of ``rtl/files.f`` (24 files, FB_LANES = 16) went through synthesis, floorplan and
-placement (``make ci-flow``), the equivalence proof (``make eqcheck``), the floorplan check and
+placement (``make ci-flow``), the equivalence proof (``make equivalence``), the floorplan check and
 ``signoff run --early`` on the placed DEF with a stand-in ``design.json`` in the build folder. The RTL
 was still changing, and each make call picked up the new files by their content.
 
