@@ -54,7 +54,8 @@ Register port
 ~~~~~~~~~~~~~
 
 You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and
-hold all four until the cycle in which ``reg_ack`` is 1. That cycle ends the
+hold all four until the cycle in which ``reg_ack`` is 1. Dropping ``reg_req``
+before that is not allowed, except during ``cfg_rst_n``. That cycle ends the
 access, and ``reg_rdata`` is valid in it for a read. ``reg_req`` may stay 1
 for the next access from the following cycle. ``reg_ack`` is never 1 without
 ``reg_req``. An access takes several ``cfg_clk`` cycles, because it is
@@ -63,8 +64,10 @@ carried out in the core domain.
 Registers
 ---------
 
-Addresses are register indices. Unlisted indices read 0 and ignore writes.
-The channel number c is 0 to 3.
+Addresses are register indices. Unlisted indices, reserved bits and indices
+in a coefficient window beyond the coefficient count read 0, and writes to
+them and to read-only registers are ignored. ``reg_rdata`` is 0 on the
+acknowledge of a write. The channel number c is 0 to 3.
 
 =================== ======= ===============================================================
 Index               Access  Contents
@@ -105,7 +108,10 @@ Reset
 -----
 
 Each reset is asserted asynchronously at the pin, and both its assertion and
-its release are synchronized into its domain by two flops. In each domain the
+its release are synchronized into its domain by two flops. A reset must stay
+asserted for at least four cycles of the slowest clock that samples it
+(``fe_clk`` for ``core_rst_n`` and ``fe_rst_n``), and every clock must run
+during reset. In each domain the
 port is closed one cycle before the logic behind it is reset, and opened one
 cycle after that logic leaves reset. No port accepts or offers a transfer
 while the logic behind it is in reset, and a transfer in the clock edge at
@@ -118,13 +124,13 @@ fe_rst_n     ``rx_ready`` is 0 from the synchronized assertion. Every channel is
              samples in its FIFO are dropped, it becomes unframed and unlocked, its next pass
              makes no update, and it pairs again from the next marked sample. Coefficients
              and registers keep their values. ``rx_ready`` returns after the core has
-             acknowledged the flush, a few ``core_clk`` and ``fe_clk`` cycles after release.
+             acknowledged the flush, within 16 ``fe_clk`` cycles after release.
 core_rst_n   ``dec_valid`` is 0 from the synchronized assertion, and the output FIFO is
              emptied. The registers return to their reset values, and every channel is
              flushed. ``rx_ready`` is 0 while the core is in reset and until the flush has
              been acknowledged. After release the memory sweep of 128 cycles restores the
-             initial coefficients and clears the histories before the first pass. A pending
-             register access waits and is carried out after the sweep.
+             initial coefficients and clears the histories before the first pass. Every
+             register access, pending or new, waits and is carried out after the sweep.
 cfg_rst_n    ``reg_ack`` is 0 from the synchronized assertion. An access in progress may be
              carried out in the core, but is not acknowledged. A new request is taken after
              release once the core has finished the previous one.

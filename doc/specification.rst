@@ -219,15 +219,20 @@ symbols old, and is dropped otherwise, since the entry has been copied
 forward by then. A correction made in the pass of symbol s is seen by every
 pass after it, which sets how many near taps use slicer decisions:
 
-=========================================================== ==================
-Position of s                                               Taps on slicer
-                                                            decisions
-=========================================================== ==================
-inside a segment                                            1 to 12
-last 12 data symbols before a segment sync                  1 to 16
-last 12 data symbols before a field sync                    all (never
-                                                            corrected)
-=========================================================== ==================
+A pass always has exactly 12 taps on data symbols that no correction can
+have reached yet, the 12 most recent ones. Sync symbols carry known levels.
+
+================================ ==================================================
+Position of s                    Taps on uncorrected slicer decisions
+================================ ==================================================
+data symbol i >= 12 of a segment taps 1 to 12
+data symbol i < 12 of a segment  taps 1 to i, and i + 5 to 16 (the last data symbols
+                                 before the segment sync)
+field-sync segment               every tap on its unknown symbols (515 to 835),
+                                 which are never corrected
+first data of a field            as above, and the last 12 data symbols of the
+                                 previous field are never corrected
+================================ ==================================================
 
 Output
 ~~~~~~
@@ -291,6 +296,38 @@ channel's passes start at least 34 cycles apart (24 cycles of pass and a gap
 of 10), so one channel alone runs at up to 33.1 M/s, three times its symbol
 rate. The ``rx_`` bus carries one sample per ``fe_clk`` cycle, 172.2 MS/s
 against 86.1 MS/s for four channels.
+
+Pass pipeline
+~~~~~~~~~~~~~
+
+Cycle j of a pass runs from clock edge j to edge j + 1, and the pass starts at
+edge 0. The trellis latency is 5 cycles.
+
+=============== =====================================================================
+Cycle           Work
+=============== =====================================================================
+-3              the scheduler picks a channel (round-robin, gap, output credit, bubble)
+-2              the pair is popped, the context of the channel is selected, read 0 is
+                addressed
+0 to 23         each bank samples the read address at edge j and the lane registers
+                take the word at edge j + 1; sample words 2n + 1 and 2n come from
+                registers and are written in cycles 0 and 1
+j + 1           multiply (16 x 10 feedforward, 16 x 4 feedback)
+j + 2           accumulate
+j + 3, j + 2    update multiply, feedforward and feedback, with the datum of tap k + 2
+                or k + 1
+j + 4, j + 3    add and saturate; written back at edge j + 6 (feedforward) or j + 5
+                (feedback)
+25              lane sums
+26, 27          adder tree, 20 sums to 5 to 1
+28              y, slicer decision, error
+29              decision word s written at edge 30, error scaling, trellis step
+30              lock compare, scaled errors and lock state into the context
+35              trellis correction written at edge 36
+=============== =====================================================================
+
+The scaled errors wait in the channel context and reach the lanes in cycles 2
+and 3 of the channel's next pass, which starts at cycle 34 at the earliest.
 
 Decision loop
 ~~~~~~~~~~~~~
