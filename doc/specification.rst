@@ -412,3 +412,86 @@ mix clock domains, so they need no lockup latches.
 
 Timing is signed off for setup at SS (0.63 V, 100 C) and for hold at FF and
 SS. Power and IR drop are taken at TT.
+
+Size
+----
+
+The feedback lane count L can be set from 12 to 16. Each lane adds about 700
+standard cells, and synthesis gave 27,465 cells at L = 12, 28,796 at 14 and
+30,343 at 16, which placed as 31,966 (run 04). Every setting lies below the
+50,000 cells planned, so L = 16, the nearest, is built, and the block is
+smaller than planned. The block holds 6,530 registers, every one a scan flop.
+
+Floorplan
+---------
+
+The floorplan script derives the outline from the synthesized area. Cells
+(4,368 um2 at synthesis) and macros (eight 8.36 x 33.6 um and one
+8.36 x 28.0 um, 2,481 um2) fill 54% of the core less the keep-out, in a
+1.6:1 die. That gives a die of 158.2 x 98.8 um (run 04). Placement adds
+buffers and resizes cells, which brings the utilization to 55.7%.
+
+The PLL keep-out covers 8% of the die, 42.1 x 29.7 um, centred on the south
+edge. It is a hard placement blockage and a routing blockage on M1 to M7, and
+the power grid avoids it.
+
+The macros stand upright in four columns of two, in R0 or MY only, so that the
+M4 pins on one long edge face their lanes. The lower macro of each column
+sits on the south core edge.
+
+============== ======================== ========================== ==========
+Column         North macro              South macro                Pins face
+============== ======================== ========================== ==========
+west           ``sample_hist``          ``ff_coef``                east
+inner west     ``fb_coef0``             ``fb_coef1``               west
+inner east     ``fb_coef2``             ``fb_coef3``               east
+east           ``trellis_surv``         ``path_metric``            west
+============== ======================== ========================== ==========
+
+The inner columns flank the keep-out, 2.16 um from it, and ``core_clk`` and
+``core_rst_n`` enter in that gap. The west channel between the two west
+columns holds the feedforward lanes and feedback lanes 0 to 7, and the east
+channel mirrors it with feedback lanes 8 to 15 and the trellis decoder.
+``decision_hist`` stands in the centre, north of the keep-out, where the
+lanes' centroid lies, with the adder tree, the slicer and the scheduler
+around it. The input FIFOs sit against the west edge and the output stage
+against the east edge, in strips at least 15 um wide so that their rows get
+taps.
+
+========== =========================================================
+Side       Pins
+========== =========================================================
+west       ``rx_*``, ``fe_clk``, ``fe_rst_n``
+east       ``dec_*``
+north      ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+south      ``core_clk``, ``core_rst_n`` beside the keep-out, scan pins
+========== =========================================================
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 followpin rails, M5 and M6 stripes at a 5.4 um pitch,
+and M7 straps at a 10.8 um pitch that are the block's supply pins. Over every
+macro, M5 stripes at a 1.04 um pitch reach its M4 supply pins. The sign-off
+power check adds the specification's 1.5 mW to each macro's own clock-pin
+power, about 6 mW for a macro whose clocks run every cycle, so the grid over a
+macro is sized for about 7.5 mW.
+
+Clock tree and skew schedule
+----------------------------
+
+The ``core_clk`` root sits at its pin beside the keep-out. A placed trunk of
+large buffers on M6 and M7, at double width and spacing, runs north of the
+keep-out to the die centre, and the tree builder builds the register tree
+below it, because it balances gated branches against free ones. The
+insertion delay must stay within 350 ps at SS, and skew outside scheduled
+groups within 80 ps.
+
+The skew schedule has one group. The ``rclk`` and ``wclk`` pins of the nine
+macros are written at -30 ps against the mean register arrival, because the
+macro model asks about 50 ps of hold at each of its inputs, which at zero
+offset would take several hold buffers a pin. An offset made of buffer delay
+shrinks to about 55% at FF. Within 15 ps of -30 ps at both corners means
+-27.3 to -45 ps at SS, and the tree aims at about -36 ps at SS, about -20 ps
+at FF. Hold buffers at the macro inputs are budgeted for the smaller FF
+offset.
