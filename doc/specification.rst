@@ -40,6 +40,11 @@ follow the Grand Alliance HDTV System Specification, section 6.2.
   symbols). Because 312 x 832 is 0 mod 12, a field again starts at encoder
   0.
 
+Note that later broadcast practice shortened the segment to 828 data symbols
+(832 in all), which changes the encoder order across a segment sync. The block
+implements the reference's segment of 832 data symbols only, and does not
+frame on the shorter one.
+
 PN511 generator
 ~~~~~~~~~~~~~~~
 
