@@ -5,6 +5,16 @@
 source flow/settings/platform.tcl
 
 lassign $argv job_file budget threads
+
+# Take the keys that the synthesis hints ask for, such as the reading of clock gates
+set hint_keys {}
+set hints [open [file join [file dirname $job_file] in/stages/hints.lec]]
+foreach line [split [read $hints] "\n"] {
+    if {[regexp {^# the job needs (\w+): (\S+)} $line -> key value]} {
+        append hint_keys "\n$key: $value"
+    }
+}
+close $hints
 set libraries [lmap file [concat [cell_libs SS] $macro_libs] { string cat "'" $file "'" }]
 set file [open $job_file w]
 puts $file "input_paths:
@@ -23,6 +33,6 @@ hints: \['in/stages'\]
 budget_wall_s: $budget
 threads: $threads
 report_json: 'report.json'
-log_file: 'eqcheck.log'"
+log_file: 'eqcheck.log'$hint_keys"
 close $file
 puts "eqcheck job: $job_file"

@@ -38,8 +38,13 @@ foreach sdc $sdc_files {
     read_sdc -read_dir /opt/signoff $sdc
 }
 
-# Synthesize, keeping the inner stages for the equivalence proof
+# Gate register clocks by their enables
+unset_dont_use $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
+
+# Synthesize, keeping the inner stages and the gating hints for the equivalence proof
 synthesize -stages $out_dir/stages
+write_hints $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 10 > $out_dir/timing.rpt

@@ -8,6 +8,7 @@ SYNTH_SCRIPTS := tools/synth.tcl
 # Layout
 LAYOUT_TOOL := laypnr
 LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash
+export TRUNK_LAYER_HOOK := tools/trunk_layers.tcl
 
 # Constraint faults in the logs
 CHECK_LOG := tools/check_log.sh
