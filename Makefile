@@ -19,6 +19,7 @@ LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(FL
 NETLIST := $(FLOW_DIR)/synth/mammoth_dfe.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.def
 PLACED := $(FLOW_DIR)/place.def
+CLOCKED := $(FLOW_DIR)/cts.def
 
 include tools/tools.mk
 
@@ -62,7 +63,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan
 place: $(PLACED)
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
-	@scripts/stamp.py $@ $(FLOORPLAN) flow/place.tcl $(LAYOUT_COMMON)
+	@scripts/stamp.py $@ $(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 
 $(PLACED): $(STAMPS)/place
 	@echo "place: log in $(FLOW_DIR)/place.log"
@@ -70,6 +71,20 @@ $(PLACED): $(STAMPS)/place
 	    || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	@$(CHECK_LOG) $(FLOW_DIR)/place.log
 	@grep -E '^(check|summary):' $(FLOW_DIR)/place.log
+
+# Clock trees, macro branch and repair at SS and FF
+cts: $(CLOCKED)
+
+$(STAMPS)/cts: $(PLACED) FORCE
+	@scripts/stamp.py $@ $(PLACED) flow/cts.tcl flow/clock_arrivals.tcl flow/settings/cts.tcl \
+	    constraints/skew_schedule.tcl $(TRUNK_LAYER_HOOK) $(LAYOUT_COMMON)
+
+$(CLOCKED): $(STAMPS)/cts
+	@echo "cts: log in $(FLOW_DIR)/cts.log"
+	@START_DB=$(FLOW_DIR)/place.odb CORNERS="slow fast" $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	@$(CHECK_LOG) $(FLOW_DIR)/cts.log
+	@grep -E '^(check|summary|cts):' $(FLOW_DIR)/cts.log | grep -v ' round '
 
 # The flow that CI runs on every landing
 ci-flow: place
@@ -107,4 +122,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place ci-flow ci-signoff ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts ci-flow ci-signoff ci equivalence early check-floorplan picture FORCE

@@ -6,13 +6,23 @@ source flow/settings/synth.tcl
 set flow_dir $::env(FLOW_DIR)
 set sdc_files [split [string trim $::env(SDC_FILES)]]
 
-# Read the kit at the slow corner
+# Read the kit, at the slow corner or at the corners that CORNERS names (slow fast)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [concat [cell_libs SS] $macro_libs] {
-    read_liberty $lib
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [cell_libs [dict get $corner_tags $corner]] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat [cell_libs [dict get $corner_tags $corners]] $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 # Read the design, from a netlist or from an earlier stage

@@ -22,9 +22,20 @@ foreach port [get_ports -filter "direction == input"] {
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
 # Repair slew, capacitance and long wires
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+
+# Check that scan_en reaches its loads through a buffer tree
+set scan_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_enable_loads [expr {[llength [[[$scan_buffer findITerm Y] getNet] getITerms]] - 1}]
+puts "scan: the scan_en input buffer drives $scan_enable_loads pins"
+if {$scan_enable_loads > 64} {
+    error "scan: scan_en has no buffer tree"
+}
 
 # Legalize, then repair setup at SS
 detailed_placement

@@ -50,3 +50,31 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped flops swapped to scan flops, $kept flops without a scan twin kept"
+
+# Open the inferred clock gates in scan shift. Synthesis ties their test enable low, so the registers
+# behind them would miss shift clocks whenever their functional enable is off. The wrappers' own gates
+# keep test_mode.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set tie_net [$test_pin getNet]
+    if {$tie_net eq "NULL" || [$tie_net getName] eq $test_mode_port} continue
+    set tie_driver [$tie_net getFirstOutput]
+    if {$tie_driver eq "NULL" || ![string match TIELO* [[[$tie_driver getInst] getMaster] getName]]} continue
+    $test_pin disconnect
+    $test_pin connect $scan_enable_net
+    incr opened
+}
+
+# Remove the tie cells that no longer drive anything
+foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} continue
+    set tie_net [[$inst findITerm L] getNet]
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$tie_net ne "NULL"} {
+        odb::dbNet_destroy $tie_net
+    }
+}
+puts "scan: $opened inferred clock gates take scan_en as their test enable"

@@ -8,8 +8,8 @@ set lef_dir $platform_dir/lef
 set vt_flavours {L SL}
 set vt_names {L LVT SL SLVT}
 
-# Corners: SS for setup, FF for hold, TT for power
-set corner_tags {ss SS ff FF tt TT}
+# Corners: SS (slow) for setup, FF (fast) for hold, TT (typical) for power
+set corner_tags {slow SS fast FF typical TT}
 
 # Technology and cell views
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -34,7 +34,8 @@ proc cell_libs {corner} {
 }
 
 # Cells kept out of the design. DFFHQx4 has no scan twin, the fractional sizes crowd the pins, scan
-# flops and clock gates come only from the scan step and the RTL, and latches are not used.
+# flops come only from the scan step, clock gates from the RTL and the synthesis of enables, and latches
+# are not used.
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*

@@ -8,5 +8,20 @@ set scan_twins {
     DFFHQNx3 SDFHx3
 }
 set scan_enable_port scan_en
+set test_mode_port test_mode
+
+# Chains by clock domain, each chain by its index on scan_in and scan_out. Chains never mix domains,
+# so no lockup latches are needed.
+set scan_chains {
+    core_clk {0 1 2 3 4 5}
+    fe_clk {6}
+    cfg_clk {7}
+}
 set scan_chain_count 8
-set chains_expected 0
+set chains_expected 1
+
+# First stages of the synchronizers, which no chain may end on
+set synchronizer_first_stages {*.first\[*\]* *.first\$*}
+
+# Height of the strips that a chain snakes through, in um
+set scan_strip_height 2.16
