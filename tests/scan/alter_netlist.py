@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+"""Scan chain faults in a netlist copy"""
+
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+from netlist import read_netlist
+from trace_chains import cell_kind
+
+
+def instance_pattern(name):
+    return re.compile(rf"^(\s*\w+\s+)\\?{re.escape(name)}\s*\(.*?\);", re.S | re.M)
+
+
+def find_instance(text, name):
+    match = instance_pattern(name).search(text)
+    if not match:
+        sys.exit(f"alter_netlist: no instance {name}")
+    return match
+
+
+def pin_net(text, name, pin):
+    match = find_instance(text, name)
+    found = re.search(rf"\.{pin}\(([^()]*)\)", match.group(0))
+    if not found:
+        sys.exit(f"alter_netlist: {name} has no pin {pin}")
+    return found.group(1).strip()
+
+
+def set_pin(text, name, pin, net):
+    match = find_instance(text, name)
+    statement = re.sub(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({net})", match.group(0), count=1)
+    return text[:match.start()] + statement + text[match.end():]
+
+
+def add_before_end(text, lines):
+    position = text.rindex("endmodule")
+    return text[:position] + "".join(f" {line}\n" for line in lines) + text[position:]
+
+
+def flop(chains, word):
+    chain, _, position = word.partition(":")
+    members = chains[int(chain)]["flops"]
+    return members[int(position) % len(members)], members, int(position) % len(members)
+
+
+def clock_gate_of(netlist, name):
+    net = netlist.pins[name].get("CLK")
+    while net in netlist.drivers:
+        instance, _ = netlist.drivers[net][0]
+        kind = cell_kind(netlist.cells[instance])
+        if kind == "clock_gate":
+            return instance
+        if kind not in ("buffer", "inverter"):
+            return None
+        net = netlist.pins[instance]["A"]
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a netlist copy with one scan chain fault")
+    parser.add_argument("netlist")
+    parser.add_argument("chains", help="the tracer's JSON file for the netlist")
+    parser.add_argument("output")
+    action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--cut-si", metavar="CHAIN:POSITION", help="leave a flop's SI pin open")
+    action.add_argument("--tie-se", metavar="CHAIN:POSITION", help="tie a flop's SE pin low")
+    action.add_argument("--swap", nargs=2, metavar="CHAIN:POSITION", help="exchange two flops' places")
+    action.add_argument("--invert-si", metavar="CHAIN:POSITION", help="put an inverter ahead of a flop's SI pin")
+    action.add_argument("--close-gate", metavar="CHAIN:POSITION",
+                        help="hold shut the clock gate of the first gated flop from this one on")
+    parser.add_argument("--cell-flavour", default="L")
+    parser.add_argument("--top", default="mammoth_dfe")
+    args = parser.parse_args()
+
+    text = pathlib.Path(args.netlist).read_text()
+    chains = {chain["index"]: chain for chain in json.loads(pathlib.Path(args.chains).read_text())["chains"]}
+
+    # Open an SI pin
+    if args.cut_si:
+        name, _, _ = flop(chains, args.cut_si)
+        text = set_pin(text, name, "SI", "")
+        change = f"SI of {name} left open"
+
+    # Tie an SE pin low
+    elif args.tie_se:
+        name, _, _ = flop(chains, args.tie_se)
+        text = set_pin(text, name, "SE", "1'b0")
+        change = f"SE of {name} tied low"
+
+    # Hold a clock gate shut, with both enables tied low
+    elif args.close_gate:
+        name, members, position = flop(chains, args.close_gate)
+        netlist = read_netlist(args.netlist, args.top)
+        gate = None
+        for member in members[position:]:
+            gate = clock_gate_of(netlist, member)
+            if gate:
+                break
+        if gate is None:
+            sys.exit(f"alter_netlist: no gated flop in chain {args.close_gate.split(':')[0]} from {name} on")
+        text = set_pin(text, gate, "ENA", "1'b0")
+        text = set_pin(text, gate, "SE", "1'b0")
+        change = f"clock gate {gate} of {member} held shut"
+
+    # Put an inverter into one link
+    elif args.invert_si:
+        name, _, _ = flop(chains, args.invert_si)
+        net = pin_net(text, name, "SI")
+        text = set_pin(text, name, "SI", "scan_fault_inverted")
+        text = add_before_end(text, ["wire scan_fault_inverted;",
+                                     f"INVx1_ASAP7_75t_{args.cell_flavour} scan_fault_inverter (.A({net}),",
+                                     "    .Y(scan_fault_inverted));"])
+        change = f"inverter ahead of SI of {name}"
+
+    # Exchange two flops. Each flop and its successor take the SI nets of the other pair, and the
+    # buffers between stay with the flop that drives them.
+    else:
+        pairs = []
+        for word in args.swap:
+            name, members, position = flop(chains, word)
+            if position + 1 >= len(members):
+                sys.exit(f"alter_netlist: {word} is the last flop of its chain")
+            successor = members[position + 1]
+            pairs.append((name, successor, pin_net(text, name, "SI"), pin_net(text, successor, "SI")))
+        (first, first_next, first_in, first_link), (second, second_next, second_in, second_link) = pairs
+        text = set_pin(text, first, "SI", second_in)
+        text = set_pin(text, second, "SI", first_in)
+        text = set_pin(text, first_next, "SI", second_link)
+        text = set_pin(text, second_next, "SI", first_link)
+        change = f"{first} and {second} exchanged"
+
+    pathlib.Path(args.output).write_text(text)
+    print(f"alter_netlist: {change}, written to {args.output}")
+
+
+if __name__ == "__main__":
+    main()

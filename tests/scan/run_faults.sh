@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Scan shift check on faulty netlist copies
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+netlist=${1:?usage: tests/scan/run_faults.sh NETLIST [FOLDER]}
+folder=${2:-build/scan_shift/faults}
+mkdir -p "$folder"
+
+# Trace the netlist as it is, for the flops to alter
+echo "run_faults: checking $netlist as it is"
+tests/scan/run_scan_shift.sh "$netlist" "$folder/good" > "$folder/good.log" 2>&1 || {
+  tail -n 20 "$folder/good.log"
+  echo "run_faults: $netlist fails as it is"
+  exit 1
+}
+
+# Each case is a name, the verdict it must get and the change. An inverter in a link is no fault,
+# and the chain must pass with its inversion turned.
+cases=(
+  "cut_si fail --cut-si 2:500"
+  "tie_se fail --tie-se 3:400"
+  "swap_domains fail --swap 1:300 6:300"
+  "gate_closed fail --close-gate 4:600"
+  "inverter pass --invert-si 5:17"
+)
+wrong=0
+for entry in "${cases[@]}"; do
+  read -r name expected change <<< "$entry"
+  # shellcheck disable=SC2086
+  python3 tests/scan/alter_netlist.py "$netlist" "$folder/good/chains.json" "$folder/$name.v" $change
+  if tests/scan/run_scan_shift.sh "$folder/$name.v" "$folder/$name" > "$folder/$name.log" 2>&1; then
+    verdict=pass
+  else
+    verdict=fail
+  fi
+  reason=$(grep -h -m 2 -E 'FAULT|FAIL,' "$folder/$name.log" | head -n 2 | cut -c 1-160 || true)
+  printf 'run_faults: %-13s %s (must %s)\n' "$name" "$verdict" "$expected"
+  [ -n "$reason" ] && echo "$reason" | sed 's/^/    /'
+  if [ "$verdict" != "$expected" ]; then
+    wrong=$((wrong + 1))
+  fi
+done
+echo "run_faults: $(( ${#cases[@]} - wrong )) of ${#cases[@]} cases got their verdict"
+[ "$wrong" -eq 0 ]

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Scan chain tracer"""
+
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+from netlist import read_netlist
+
+SUFFIX = re.compile(r"_ASAP7_75t_\w+$")
+
+
+class TraceError(Exception):
+    pass
+
+
+def base_name(cell):
+    return SUFFIX.sub("", cell)
+
+
+def cell_kind(cell):
+    base = base_name(cell)
+    if base.startswith("SDFH"):
+        return "scan_rise"
+    if base.startswith("SDFL"):
+        return "scan_fall"
+    if base == "ASSIGN" or re.match(r"(BUF|HB|CKBUF)", base):
+        return "buffer"
+    if re.match(r"(INV|CKINV)", base):
+        return "inverter"
+    if base.startswith("ICG"):
+        return "clock_gate"
+    return "other"
+
+
+def scan_output(netlist, instance):
+    pins = netlist.pins[instance]
+    if "QN" in pins:
+        return pins["QN"], 1
+    if "Q" in pins:
+        return pins["Q"], 0
+    raise TraceError(f"scan flop {instance} has no output connected")
+
+
+def follow(netlist, net, inversion):
+    """Find the scan inputs and output ports that a net reaches through buffers and inverters"""
+    reached = []
+    pending = [(net, inversion, 0)]
+    seen = set()
+    while pending:
+        net, inversion, cells = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in netlist.outputs and net.startswith("scan_out["):
+            reached.append(("port", net, inversion, cells))
+        for instance, pin in netlist.loads.get(net, []):
+            kind = cell_kind(netlist.cells[instance])
+            if kind.startswith("scan") and pin == "SI":
+                reached.append(("flop", instance, inversion, cells))
+            elif kind in ("buffer", "inverter") and pin == "A":
+                output = netlist.pins[instance].get("Y")
+                if output is not None:
+                    pending.append((output, inversion ^ (kind == "inverter"), cells + 1))
+    return reached
+
+
+def clock_source(netlist, net, cache):
+    """Return the input port that clocks a net, and whether the net is inverted from it"""
+    path = []
+    inversion = 0
+    while net not in cache and net not in netlist.inputs:
+        path.append((net, inversion))
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            raise TraceError(f"clock net {net} has {len(drivers)} drivers")
+        instance, _ = drivers[0]
+        kind = cell_kind(netlist.cells[instance])
+        if kind in ("buffer", "inverter"):
+            net = netlist.pins[instance]["A"]
+            inversion ^= kind == "inverter"
+        elif kind == "clock_gate":
+            net = netlist.pins[instance]["CLK"]
+        else:
+            raise TraceError(f"clock net {net} comes from {netlist.cells[instance]} {instance}")
+        if len(path) > 256:
+            raise TraceError(f"clock net {net} loops")
+    port, port_inversion = cache.get(net, (net, 0))
+    for seen_net, seen_inversion in path:
+        cache[seen_net] = (port, port_inversion ^ inversion ^ seen_inversion)
+    return port, port_inversion ^ inversion
+
+
+def domain_of(netlist, instance, cache):
+    clock_net = netlist.pins[instance].get("CLK")
+    if clock_net is None:
+        raise TraceError(f"scan flop {instance} has no clock")
+    port, inversion = clock_source(netlist, clock_net, cache)
+    falling = inversion ^ (cell_kind(netlist.cells[instance]) == "scan_fall")
+    return f"{port} falling" if falling else port
+
+
+def trace_chain(netlist, index, owner, clock_cache):
+    """Follow one chain from scan_in[index] to scan_out[index]"""
+    start = f"scan_in[{index}]"
+    if start not in netlist.inputs:
+        raise TraceError(f"chain {index}: the netlist has no port {start}")
+    flops = []
+    domains = {}
+    net, inversion = start, 0
+    link_cells = 0
+    while True:
+        reached = follow(netlist, net, inversion)
+        if not reached and not flops:
+            raise TraceError(f"chain {index}: {start} reaches no SI pin and no scan_out")
+        if not reached:
+            raise TraceError(f"chain {index}: stops after {flops[-1]} ({len(flops)} flops), which reaches no SI "
+                             "pin and no scan_out")
+        if len(reached) > 1:
+            ends = ", ".join(name for _, name, _, _ in reached[:4])
+            raise TraceError(f"chain {index}: forks after {flops[-1] if flops else start} into {ends}")
+        kind, name, inversion, cells = reached[0]
+        link_cells += cells
+        if kind == "port":
+            if name != f"scan_out[{index}]":
+                raise TraceError(f"chain {index}: ends on {name}")
+            break
+        if name in owner:
+            raise TraceError(f"chain {index}: {name} is already flop {owner[name][1]} of chain {owner[name][0]}")
+        owner[name] = (index, len(flops))
+        flops.append(name)
+        domain = domain_of(netlist, name, clock_cache)
+        domains.setdefault(domain, name)
+        net, flop_inversion = scan_output(netlist, name)
+        inversion ^= flop_inversion
+    if not flops:
+        raise TraceError(f"chain {index}: scan_in[{index}] reaches scan_out[{index}] without a flop")
+    if len(domains) > 1:
+        examples = ", ".join(f"{flop} on {domain}" for domain, flop in domains.items())
+        raise TraceError(f"chain {index}: mixes clock domains ({examples})")
+    return {"index": index, "clock": next(iter(domains)), "length": len(flops), "inverted": inversion,
+            "link_cells": link_cells, "first": flops[0], "last": flops[-1], "flops": flops}
+
+
+def parse_domains(text):
+    """Read 'core_clk:0-5 fe_clk:6' into {chain: clock}"""
+    expected = {}
+    for word in text.split():
+        clock, _, chains = word.partition(":")
+        for part in chains.split(","):
+            low, _, high = part.partition("-")
+            for index in range(int(low), int(high or low) + 1):
+                expected[index] = clock
+    return expected
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="mammoth_dfe")
+    parser.add_argument("--domains", required=True, help="expected clock of each chain, as 'core_clk:0-5 fe_clk:6'")
+    parser.add_argument("--json", help="where to write the chains")
+    args = parser.parse_args()
+
+    path = pathlib.Path(args.netlist)
+    if not path.is_file():
+        print(f"trace_chains: no netlist at {path}")
+        sys.exit(1)
+    print(f"trace_chains: reading {path}")
+    try:
+        netlist = read_netlist(path, args.top)
+    except (ValueError, IndexError) as error:
+        print(f"trace_chains: cannot read {path}: {error}")
+        sys.exit(1)
+    scan_flops = [name for name, cell in netlist.cells.items() if cell_kind(cell).startswith("scan")]
+    print(f"trace_chains: {len(netlist.cells)} cells, {len(scan_flops)} scan flops")
+
+    # Trace every expected chain, and keep going after a fault to report them all
+    expected = parse_domains(args.domains)
+    if not expected:
+        print("trace_chains: no chains expected")
+        sys.exit(1)
+    chains = []
+    faults = []
+    owner = {}
+    clock_cache = {}
+    for index in sorted(expected):
+        try:
+            chain = trace_chain(netlist, index, owner, clock_cache)
+        except TraceError as error:
+            faults.append(str(error))
+            continue
+        if chain["clock"] != expected[index]:
+            faults.append(f"chain {index}: clocked by {chain['clock']}, expected {expected[index]}")
+        chains.append(chain)
+        print(f"trace_chains: chain {index} on {chain['clock']}, {chain['length']} flops, "
+              f"{chain['link_cells']} buffers and inverters between them, "
+              f"{'inverting' if chain['inverted'] else 'not inverting'}, from {chain['first']} to {chain['last']}")
+
+    # Report ports of chains that were not expected, and scan flops on no chain
+    extra = sorted(port for port in netlist.inputs
+                   if port.startswith("scan_in[") and int(port[8:-1]) not in expected)
+    if extra:
+        faults.append(f"scan inputs with no expected chain: {', '.join(extra)}")
+    orphans = [name for name in scan_flops if name not in owner]
+    if orphans:
+        faults.append(f"{len(orphans)} scan flops are on no chain, such as {', '.join(orphans[:3])}")
+    if not scan_flops:
+        faults.append("the netlist has no scan flops")
+
+    if args.json:
+        cells = sorted(set(netlist.cells.values()) - {"ASSIGN"})
+        record = {"netlist": str(path), "top": args.top, "cells": cells, "chains": chains}
+        pathlib.Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
+    for fault in faults:
+        print(f"trace_chains: FAULT {fault}")
+    if faults:
+        print(f"trace_chains: {len(faults)} faults")
+        sys.exit(1)
+    print(f"trace_chains: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, "
+          f"longest {max(chain['length'] for chain in chains)}")
+
+
+if __name__ == "__main__":
+    main()
