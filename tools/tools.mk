@@ -36,6 +36,10 @@ define equiv_run
 	    grep -h 'Verdict' run.log; exit $$status
 endef
 
+# Four-state simulation
+BENCH_FOUR_STATE := tools/bench_poppy.sh
+FOUR_STATE_SIM := tools/four_state_sim.sh
+
 # Versions for the run records
 tool-versions:
 	@$(SYNTH_TOOL) --version | head -1
