@@ -20,6 +20,9 @@ NETLIST := $(FLOW_DIR)/synth/mammoth_dfe.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.def
 PLACED := $(FLOW_DIR)/place.def
 CLOCKED := $(FLOW_DIR)/cts.def
+ROUTED := $(FLOW_DIR)/route.def
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
 
 include tools/tools.mk
 
@@ -86,6 +89,86 @@ $(CLOCKED): $(STAMPS)/cts
 	@$(CHECK_LOG) $(FLOW_DIR)/cts.log
 	@grep -E '^(check|summary|cts):' $(FLOW_DIR)/cts.log | grep -v ' round '
 
+# Global routing, repair, detailed routing and fill
+route: $(ROUTED)
+
+$(STAMPS)/route: $(CLOCKED) FORCE
+	@scripts/stamp.py $@ $(CLOCKED) flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LAYOUT_COMMON)
+
+$(ROUTED): $(STAMPS)/route
+	@echo "route: log in $(FLOW_DIR)/route.log"
+	@START_DB=$(FLOW_DIR)/cts.odb CORNERS="slow fast" $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	@$(CHECK_LOG) $(FLOW_DIR)/route.log
+	@grep -E '^(check|summary|route):' $(FLOW_DIR)/route.log
+
+# Final database, DEF and netlist for sign-off
+final: $(FINAL_GDS)
+
+$(STAMPS)/final: $(ROUTED) FORCE
+	@scripts/stamp.py $@ $(ROUTED) flow/final.tcl $(LAYOUT_COMMON)
+
+$(FINAL_DEF): $(STAMPS)/final
+	@echo "final: log in $(FLOW_DIR)/final.log"
+	@START_DB=$(FLOW_DIR)/route.odb $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	@$(CHECK_LOG) $(FLOW_DIR)/final.log
+	@grep -E '^(check|final):' $(FLOW_DIR)/final.log
+
+# GDS stream, the kit's cell layouts merged into the routed DEF
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py flow/settings/platform.tcl
+	@echo "gds: log in $(FLOW_DIR)/gds.log"
+	@klayout -zz -r scripts/stream_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep '^stream:' $(FLOW_DIR)/gds.log
+
+# Clock report of the routed design, one corner a session
+CLOCK_REPORT_DB ?= $(FLOW_DIR)/final.odb
+
+clock-report: $(FINAL_DEF)
+	@for corner in slow fast; do \
+	    START_DB=$(CLOCK_REPORT_DB) CORNERS=$$corner $(LAYOUT) scripts/clock_report.tcl \
+	        > $(FLOW_DIR)/clock_report_$$corner.log 2>&1; status=$$?; \
+	    awk '/^Figure at/ { table = 1 } table || /^clock report:/' $(FLOW_DIR)/clock_report_$$corner.log; \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; [ -z "$$failed" ]
+
+# The report on the placed design, which has no clock tree, must fail
+clock-report-check: $(PLACED)
+	@if $(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FLOW_DIR)/place.odb; then \
+	    echo "clock-report-check: the placed design passed"; exit 1; \
+	else \
+	    echo "clock-report-check: the placed design failed as it must"; \
+	fi
+
+# Pictures of the placed and routed design
+pictures: $(PLACED) $(FINAL_DEF)
+	@for stage in place final; do \
+	    PICTURE_DEF=$(FLOW_DIR)/$$stage.def PICTURE_PNG=$(FLOW_DIR)/$$stage.png PICTURE_RESOLUTION=0.25 \
+	        QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_$$stage.log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/picture_$$stage.log; exit 1; }; \
+	    echo "pictures: $(FLOW_DIR)/$$stage.png"; \
+	done
+
+# Scan shift and four-state simulations
+scan-shift:
+	@echo "scan-shift: the scan shift simulation through every chain is missing"; exit 1
+
+four-state:
+	@echo "four-state: the four-state simulation of the control outputs after reset is missing"; exit 1
+
+# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks. Each part
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 4
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in scan-shift four-state clock-report; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # The flow that CI runs on every landing
 ci-flow: place
 	@echo "ci-flow: passed, setup at SS in $(FLOW_DIR)/reports/place_setup.rpt"
@@ -122,4 +205,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts ci-flow ci-signoff ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route final clock-report clock-report-check pictures scan-shift four-state signoff ci-flow ci-signoff ci equivalence early check-floorplan picture FORCE

@@ -2,15 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
-# In scan shift, chains 0 to 5 are clocked by core_clk, chain 6 by fe_clk and chain 7 by cfg_clk, and
-# each chain end has the 4.0 ns budget. In functional mode the chains carry no data, and every scan
-# port takes 40% of the core_clk period (the same share), so that the layout flow, which leaves scan_en
-# free, times and hold-repairs the shift paths.
-if {$sdc_mode eq "shift"} {
-    set scan_chains {core_clk {0 1 2 3 4 5} fe_clk {6} cfg_clk {7}}
-} else {
-    set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
-}
+# Chains 0 to 5 are clocked by core_clk, chain 6 by fe_clk and chain 7 by cfg_clk. In scan shift each
+# chain end has the 4.0 ns budget. In functional mode the chains carry no data, and every scan port
+# takes 40% of its own clock's period, so that the layout flow, which leaves scan_en free, times and
+# hold-repairs the shift paths. Chain 6 and 7 ports stay on their own clocks in both modes, because
+# their last flops would otherwise cross into core_clk at scan_out.
+set scan_chains {core_clk {0 1 2 3 4 5} fe_clk {6} cfg_clk {7}}
 set scan_share 0.4
 
 foreach {clock chains} $scan_chains {

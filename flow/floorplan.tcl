@@ -170,6 +170,25 @@ proc macro_size {name} {
     set master [[[ord::get_db_block] findInst $name] getMaster]
     list [microns [$master getWidth]] [microns [$master getHeight]]
 }
+# Move a macro west by whole sites until its pin edge lies between two vertical M5 tracks. With a
+# track over the pins the router drops a stack of vias onto every pin, which leaves spacing markers
+# and shorts all along the edge.
+set pin_track_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+set pin_tracks [lrange [$pin_track_grid getGridX] 0 1]
+set pin_track_first [microns [lindex $pin_tracks 0]]
+set pin_track_pitch [microns [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]]
+proc clear_of_tracks {x width facing} {
+    global pin_track_first pin_track_pitch site_width macro_pin_track_gap
+    for {set step 0} {$step < 16} {incr step} {
+        set pin_x [expr {$x - $step * $site_width + ($facing eq "west" ? 0.012 : $width - 0.012)}]
+        set offset [expr {fmod($pin_x - $pin_track_first + 100 * $pin_track_pitch, $pin_track_pitch)}]
+        if {min($offset, $pin_track_pitch - $offset) >= $macro_pin_track_gap} {
+            return [expr {$x - $step * $site_width}]
+        }
+    }
+    return $x
+}
+
 set column_edges {}
 set column_index 0
 foreach column $macro_columns {
@@ -183,6 +202,9 @@ foreach column $macro_columns {
         3 { set x [expr {$core_x1 - $east_strip - $macro_halo - $macro_width}] }
     }
     set x [snap $x $site_width]
+    if {$column_index in {0 3}} {
+        set x [clear_of_tracks $x $macro_width $facing]
+    }
     set orientation [expr {$facing eq "west" ? "R0" : "MY"}]
     place_macro -macro_name $south -location [list $x $core_y0] -orientation $orientation
     set north_y [expr {floor(($core_y1 - $north_height) / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
@@ -193,7 +215,8 @@ foreach column $macro_columns {
 
 # Place decision_hist in the centre, north of the keep-out
 lassign [macro_size $centre_macro] macro_width macro_height
-set centre_x [snap [expr {($keepout_x0 + $keepout_x1 - $macro_width) / 2}] $site_width]
+set centre_x [clear_of_tracks [snap [expr {($keepout_x0 + $keepout_x1 - $macro_width) / 2}] $site_width] \
+    $macro_width $centre_facing]
 set centre_y [snap [expr {($keepout_y1 + $core_y1 - $macro_height) / 2}] $row_height]
 place_macro -macro_name $centre_macro -location [list $centre_x $centre_y] \
     -orientation [expr {$centre_facing eq "west" ? "R0" : "MY"}]
@@ -202,7 +225,10 @@ place_macro -macro_name $centre_macro -location [list $centre_x $centre_y] \
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     $inst setPlacementStatus FIRM
-    $inst setHalo [to_dbu $macro_halo] [to_dbu $macro_halo] [to_dbu $macro_halo] [to_dbu $macro_halo]
+    set pin_side [expr {[$inst getOrient] eq "R0" ? "west" : "east"}]
+    set west_halo [expr {$pin_side eq "west" ? $macro_pin_halo : $macro_halo}]
+    set east_halo [expr {$pin_side eq "east" ? $macro_pin_halo : $macro_halo}]
+    $inst setHalo [to_dbu $west_halo] [to_dbu $macro_halo] [to_dbu $east_halo] [to_dbu $macro_halo]
 }
 
 # Keep the placer out of the gap in each column, where the channels open to the strips and the centre

@@ -15,7 +15,8 @@ foreach port [get_ports -filter "direction == input"] {
     if {$name in {core_clk fe_clk cfg_clk} || $net eq "NULL"} continue
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_input -net_name ${name}_buffered
+    set base [string map {[ _ ] _} $name]
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${base}_input -net_name ${base}_buffered
 }
 
 # Place globally, timing- and routability-driven

@@ -12,7 +12,9 @@ proc write_summary {path} {
         set master [$inst getMaster]
         set name [$master getName]
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        if {[$master isBlock]} {
+        if {[regexp {^(FILLER|DECAP)} $name]} {
+            continue
+        } elseif {[$master isBlock]} {
             set kind macros
         } elseif {[string match TAPCELL* $name]} {
             set kind taps

@@ -3,3 +3,7 @@ run,design,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_pct,die
 02,stand-in netlist,place,19483,20770,4501,8.7,55.7,140.3 x 87.5,42.4,0.0,not run,not run,not run,3329.3,02_early_constraints.rst
 03,rtl/files.f FB_LANES=16,place,30293,32018,6524,11.4,55.8,158.0 x 98.8,53.2,0.0,not run,not run,not run,5000.4,03_first_synthesis.rst
 04,rtl/files.f FB_LANES=16,place,30343,31966,6530,8.5,55.7,158.2 x 98.8,52.0,0.0,not run,not run,not run,4992.7,04_keepout_margin.rst
+05,rtl/files.f FB_LANES=16 with clock gates,place,26632,28224,6530,12.5,55.7,155.2 x 96.9,30.5,0.0,not run,not run,not run,4701.8,05_scan_and_gating.rst
+06,rtl/files.f FB_LANES=16 with clock gates,cts,26632,29457,6530,8.9,56.8,155.2 x 96.9,31.0,0.0,5.3,not run,not run,4841.3,06_clock_trees.rst
+07,rtl/files.f FB_LANES=16 with clock gates,route,26632,30004,6530,8.8,57.1,155.2 x 96.9,27.2,0.0,7.4,0,0,4885.9,07_first_route.rst
+08,rtl/files.f FB_LANES=16 with clock gates,signoff,26632,30004,6530,8.8,57.1,155.2 x 96.9,met,0.0,-21.6,0,0,4885.9,08_first_signoff.rst

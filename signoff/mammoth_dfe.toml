@@ -67,12 +67,6 @@ from = ["core_rst_n", "fe_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in u_core_reset, u_fe_reset and u_cfg_reset"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fe_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers shift chain data and the reset pins are held"
-
 # Gray pointers, handshakes and reset levels between the domains
 [[crossing]]
 scheme = "synchroniser"

@@ -22,6 +22,13 @@ set keepout_gap 2.16
 
 # Macros: halo, orientations, and the rows' distance from the keep-out
 set macro_halo 1.08
+
+# Strip without cells on the pin edge of each macro, where the router fans out its 200 or so M4 pins
+set macro_pin_halo 3.24
+
+# Least distance of a macro's pin edge from the nearest M5 track. The flanking columns keep their
+# distance from the keep-out instead.
+set macro_pin_track_gap 0.016
 set macro_orientations {R0 MY}
 set keepout_row_margin 1.08
 

@@ -51,3 +51,8 @@ set max_routing_layer M7
 set min_clock_layer M4
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
+
+# Layouts for the GDS stream. The fakeregfile macros have no layout and stay abstracts.
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap flavour $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds }]
+set gds_allow_empty {fakeregfile_.*}

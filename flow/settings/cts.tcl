@@ -1,0 +1,40 @@
+# Clock tree
+
+# Wire values of clock nets: the tree is routed on M5 and above, where the platform's clock estimate
+# (51 ohm/um) is far too high.
+set clock_wire_layer M5
+
+# Trunk of core_clk from the pin beside the keep-out to the die centre
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+set trunk_rule clock_trunk
+set trunk_rule_layers M6:M7
+set trunk_rule_scale *2
+set trunk_clearance 2.0
+
+# Register trees
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_max_skew 25
+
+# Inferred clock gates are sized up this ladder until their output slew at SS is within the aim. At
+# 80 ps one register behind a gate read 60.6 ps at TT, over sign-off's 60 ps clock-pin limit.
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_slew_aim 65
+
+# Macro branch. Each column group is tuned until the mean of its SS and FF offsets lies within half a
+# delay buffer of the aim. Buffer delay shrinks to about 55% at FF, so SS lands early of the mean and
+# FF late. The aim is 4 ps earlier than the written value because routed wires made the branch about
+# 5 ps later against the registers than the placement estimate did.
+set macro_gate_cell ICGx4_ASAP7_75t_L
+set macro_pin_buffer BUFx12f_ASAP7_75t_L
+set macro_root_buffer BUFx12f_ASAP7_75t_L
+set macro_group_buffer BUFx6f_ASAP7_75t_L
+set macro_delay_buffer BUFx2_ASAP7_75t_L
+set macro_aim_shift -4
+set macro_aim_tolerance 7
+set macro_group_reach 12
+
+# Repair after the tree
+set setup_margin 5
+set hold_margin 5
+set hold_buffer_limit 8

@@ -1,0 +1,140 @@
+# Clock report of mammoth_dfe
+
+source flow/load.tcl
+source flow/settings/cts.tcl
+source flow/clock_arrivals.tcl
+source constraints/skew_schedule.tcl
+
+# Targets of the block
+set insertion_limit 350.0
+set skew_limit 80.0
+set offset_window 15.0
+set offset_bound 120.0
+set hold_buffer_limit_pct 8.0
+set slvt_limit_pct 35.0
+
+set corner [lindex $corners 0]
+set scene [[lindex [sta::scenes] 0] name]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "clock report: [file tail $::env(START_DB)] at [dict get $corner_tags $corner]"
+
+# Time the routed design with extracted wires and the built trees
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+puts "clock report: parasitics extracted"
+
+set rows {}
+set failures 0
+proc row {figure value limit passed} {
+    global rows failures
+    set result [expr {$limit eq "" ? "" : $passed ? "met" : "MISSED"}]
+    lappend rows [list $figure $value $limit $result]
+    if {!$passed} {
+        incr failures
+    }
+}
+
+# Insertion delay and skew of every clock
+set means [dict create]
+foreach clock {core_clk fe_clk cfg_clk} {
+    set pins [register_clock_pins $clock]
+    if {![llength $pins]} {
+        row "$clock registers" 0 "> 0" 0
+        continue
+    }
+    lassign [arrival_spread $pins $clock $scene] mean least most
+    dict set means $clock $mean
+    if {$clock eq "core_clk"} {
+        set limit [expr {$corner eq "slow" ? $insertion_limit : ""}]
+        row "core_clk insertion delay, latest register (ps)" [format %.1f $most] $limit \
+            [expr {$limit eq "" || $most <= $limit}]
+        row "core_clk insertion delay, mean (ps)" [format %.1f $mean] "" 1
+    }
+    set skew [expr {$most - $least}]
+    row "$clock skew, [llength $pins] registers (ps)" [format %.1f $skew] $skew_limit [expr {$skew <= $skew_limit}]
+}
+
+# Realized offset of each scheduled group against the mean register arrival
+dict for {group entry} $skew_schedule {
+    set written [dict get $entry offset_ps]
+    set offsets [lmap name [dict get $entry pins] {
+        expr {[pin_arrival [get_pins $name] core_clk $scene] - [dict get $means core_clk]}
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set least [tcl::mathfunc::min {*}$offsets]
+    set most [tcl::mathfunc::max {*}$offsets]
+    set passed [expr {$least >= $written - $offset_window && $most <= $written + $offset_window
+                      && $least >= -$offset_bound && $most <= $offset_bound}]
+    row "$group offset, mean of [llength $offsets] pins (ps)" [format %.1f $mean] "$written +/- $offset_window" $passed
+    row "$group offset, pins from .. to (ps)" [format "%.1f .. %.1f" $least $most] "" 1
+}
+
+# Hold and the area of the hold buffers
+set hold_slack [sta::worst_slack -min]
+row "hold WNS (ps)" [format %.1f $hold_slack] ">= 0" [expr {$hold_slack >= 0}]
+set cell_area 0.0
+set hold_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+    incr cells
+    if {[string match *_SL $name]} {
+        incr slvt
+    }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+row "hold buffers, share of standard-cell area (%)" [format "%.2f (%.1f of %.1f um2)" $hold_share $hold_area $cell_area] \
+    "< $hold_buffer_limit_pct" [expr {$hold_share < $hold_buffer_limit_pct}]
+set slvt_share [expr {100.0 * $slvt / $cells}]
+row "SLVT instances, share (%)" [format "%.1f (%d of %d)" $slvt_share $slvt $cells] "<= $slvt_limit_pct" \
+    [expr {$slvt_share <= $slvt_limit_pct}]
+
+# Utilization of the core less the keep-out, fill left out
+set core [$block getCoreArea]
+set keepout_area 0.0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    if {$width > 0 && $height > 0} {
+        set keepout_area [expr {$keepout_area + $width * $height / double($dbu * $dbu)}]
+    }
+}
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $keepout_area}]
+row "utilization of the core less the keep-out (%)" [format %.1f [expr {100 * $used / $free_area}]] "" 1
+
+# Print the table
+set widths {48 28 14 6}
+set rule [join [lmap width $widths { string repeat - $width }] "  "]
+puts ""
+puts [format "%-48s  %-28s  %-14s  %-6s" "Figure at [dict get $corner_tags $corner]" Value Limit Result]
+puts $rule
+foreach line $rows {
+    puts [format "%-48s  %-28s  %-14s  %-6s" {*}$line]
+}
+puts $rule
+if {$failures} {
+    puts "clock report: $failures limits missed at [dict get $corner_tags $corner]"
+    exit 1
+}
+puts "clock report: every limit met at [dict get $corner_tags $corner]"
