@@ -25,6 +25,8 @@ FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
 
 include tools/tools.mk
+include mk/verify.mk
+include mk/scan.mk
 
 export FLOW_DIR THREADS
 export SDC_FILES := $(FLOW_SDC)
@@ -150,13 +152,6 @@ pictures: $(PLACED) $(FINAL_DEF)
 	    echo "pictures: $(FLOW_DIR)/$$stage.png"; \
 	done
 
-# Scan shift and four-state simulations
-scan-shift:
-	@echo "scan-shift: the scan shift simulation through every chain is missing"; exit 1
-
-four-state:
-	@echo "four-state: the four-state simulation of the control outputs after reset is missing"; exit 1
-
 # Full sign-off: the layout to GDS, the sign-off command, then the project's own checks. Each part
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
@@ -164,7 +159,7 @@ SIGNOFF_JOBS ?= 4
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in scan-shift four-state clock-report; do \
+	for check in scan-shift four-state-netlist clock-report; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -174,9 +169,13 @@ ci-flow: place
 	@echo "ci-flow: passed, setup at SS in $(FLOW_DIR)/reports/place_setup.rpt"
 
 ci-signoff:
-	signoff run signoff/mammoth_dfe.toml --only lock,design,bench
+	signoff run signoff/mammoth_dfe.toml --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-flow equivalence early check-floorplan
+# Shift through the chains of the placed netlist, which are stitched after global placement
+ci-scan-shift: $(PLACED)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/place.v
+
+ci: ci-verify ci-signoff ci-flow equivalence early check-floorplan ci-scan-shift
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACED)
@@ -205,4 +204,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route final clock-report clock-report-check pictures scan-shift four-state signoff ci-flow ci-signoff ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route final clock-report clock-report-check pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE

@@ -36,7 +36,14 @@ bench-four-state:
 four-state:
 	$(if $(FOUR_STATE_SIM),,$(error FOUR_STATE_SIM is not set, include tools/tools.mk))
 	@echo "four-state: outputs after reset from unknown state$(if $(FOUR_STATE_FILES), on $(FOUR_STATE_FILES))"
-	@FOUR_STATE_FILES="$(FOUR_STATE_FILES)" $(FOUR_STATE_SIM)
+	@FOUR_STATE_FILES="$(FOUR_STATE_FILES)" FOUR_STATE_ARGS="$(FOUR_STATE_ARGS)" FOUR_STATE_BUILD="$(or $(FOUR_STATE_BUILD),build/four_state)" $(FOUR_STATE_SIM)
+
+# Four-state reset check on the final netlist, with the cell models that the scan shift run writes
+four-state-netlist: scan-shift
+	@mkdir -p build/four_state_netlist
+	@{ echo $(SCAN_DIR)/run/cells.v; ls rtl/models/*.sv; echo $(FLOW_DIR)/final.v; } > build/four_state_netlist/files.f
+	@$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=build/four_state_netlist/files.f \
+	    FOUR_STATE_ARGS=-nospecify FOUR_STATE_BUILD=build/four_state_netlist
 
 # Test cases from the reference model
 cases:
@@ -48,4 +55,4 @@ cases:
 ci-verify: model-tests unit-tests bench-four-state four-state
 	@echo "ci-verify: passed"
 
-.PHONY: model-tests unit-tests bench bench-four-state four-state cases ci-verify
+.PHONY: model-tests unit-tests bench bench-four-state four-state four-state-netlist cases ci-verify
