@@ -104,15 +104,30 @@ $(ROUTED): $(STAMPS)/route
 	@$(CHECK_LOG) $(FLOW_DIR)/route.log
 	@grep -E '^(check|summary|route):' $(FLOW_DIR)/route.log
 
+# Hold repair on the routed database, timed on extracted wires
+ECO_DEF := $(FLOW_DIR)/eco.def
+
+eco: $(ECO_DEF)
+
+$(STAMPS)/eco: $(ROUTED) FORCE
+	@scripts/stamp.py $@ $(ROUTED) flow/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LAYOUT_COMMON)
+
+$(ECO_DEF): $(STAMPS)/eco
+	@echo "eco: log in $(FLOW_DIR)/eco.log"
+	@START_DB=$(FLOW_DIR)/route.odb CORNERS="slow fast" $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	@$(CHECK_LOG) $(FLOW_DIR)/eco.log
+	@grep -E '^(check|eco):' $(FLOW_DIR)/eco.log
+
 # Final database, DEF and netlist for sign-off
 final: $(FINAL_GDS)
 
-$(STAMPS)/final: $(ROUTED) FORCE
-	@scripts/stamp.py $@ $(ROUTED) flow/final.tcl $(LAYOUT_COMMON)
+$(STAMPS)/final: $(ECO_DEF) FORCE
+	@scripts/stamp.py $@ $(ECO_DEF) flow/final.tcl $(LAYOUT_COMMON)
 
 $(FINAL_DEF): $(STAMPS)/final
 	@echo "final: log in $(FLOW_DIR)/final.log"
-	@START_DB=$(FLOW_DIR)/route.odb $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	@START_DB=$(FLOW_DIR)/eco.odb $(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
 	@$(CHECK_LOG) $(FLOW_DIR)/final.log
 	@grep -E '^(check|final):' $(FLOW_DIR)/final.log
@@ -158,7 +173,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in scan-shift four-state-netlist clock-report; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
@@ -204,4 +219,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route final clock-report clock-report-check pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE

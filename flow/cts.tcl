@@ -98,6 +98,48 @@ foreach net $trunk_nets {
 source $::env(TRUNK_LAYER_HOOK)
 
 # Build the register trees below the tap, behind every clock gate, and for fe_clk and cfg_clk
+
+# Clone each inferred clock gate for its registers that lie far from the others. Synthesis shares
+# one gate between registers of one enable, which placement can put at opposite ends of the die, and
+# the routed wire to a far register then breaks the clock-pin slew limit. A clone is a leaf of the
+# tree like its original, so the tree builder balances both.
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set middle [expr {[llength $sinks] / 2}]
+    set median_x [lindex [lsort -integer -index 1 $sinks] $middle 1]
+    set median_y [lindex [lsort -integer -index 2 $sinks] $middle 2]
+    set far {}
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        if {(abs($x - $median_x) + abs($y - $median_y)) / double($dbu) > $gate_reach} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} continue
+    incr clones
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
+    foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set far_net [odb::dbNet_create $block "[$inst getName]_far_gclk"]
+    $far_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $far_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    $clone setPlacementStatus PLACED
+}
+global_connect
+puts "cts: $clones clock gates cloned for registers over $gate_reach um from the others"
+
 # Move each inferred clock gate to the middle of its registers
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
@@ -119,6 +161,7 @@ detailed_placement
 # are sized up and the trees built again, so that the balance counts the new sizes. A gate that is
 # still slow at the largest size gets a tree behind it.
 set clock_nets [list [$tap_net getName] fe_clk cfg_clk]
+
 for {set round 0} {$round < 5} {incr round} {
     puts "cts: building trees on [llength $clock_nets] nets"
     clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -max_skew $tree_max_skew
@@ -217,11 +260,14 @@ proc tune_macro_branch {stage} {
             puts [format "cts: %s round %d, %s offset %s ps (aim %.0f), %d delay buffers" $stage $round $name \
                 [join [lmap value $both { format %.1f $value }] " / "] $aim [dict get $group delays]]
             if {$centre < $aim - $macro_aim_tolerance} {
+                # Free the held head for the insertion, and hold both again after it
                 set head [dict get $group head]
+                unset_dont_touch [get_cells $head]
                 set delay [insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins $head/A] \
                     -location [list [dict get $group x] [dict get $group y]] \
                     -buffer_name ${name}_delay -net_name ${name}_delay_net]
                 set_dont_touch $delay
+                set_dont_touch [get_cells $head]
                 dict set group head [get_name $delay]
                 dict incr group delays
                 set changed 1

@@ -31,12 +31,7 @@ proc clock_port_of {iterm} {
 
 proc is_first_stage {name} {
     set name [string map {\\ {}} $name]
-    foreach pattern $::synchronizer_first_stages {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
+    return [regexp $::synchronizer_first_stage $name]
 }
 
 # Sort the scan flops by clock domain

@@ -7,3 +7,4 @@ run,design,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_pct,die
 06,rtl/files.f FB_LANES=16 with clock gates,cts,26632,29457,6530,8.9,56.8,155.2 x 96.9,31.0,0.0,5.3,not run,not run,4841.3,06_clock_trees.rst
 07,rtl/files.f FB_LANES=16 with clock gates,route,26632,30004,6530,8.8,57.1,155.2 x 96.9,27.2,0.0,7.4,0,0,4885.9,07_first_route.rst
 08,rtl/files.f FB_LANES=16 with clock gates,signoff,26632,30004,6530,8.8,57.1,155.2 x 96.9,met,0.0,-21.6,0,0,4885.9,08_first_signoff.rst
+09,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26632,29887,6530,6.3,57.0,155.2 x 96.9,58.1,0.0,0.4,0,not run,4871.4,09_scan_port_fixes.rst

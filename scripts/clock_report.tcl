@@ -19,14 +19,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "clock report: [file tail $::env(START_DB)] at [dict get $corner_tags $corner]"
 
-# Time the routed design with extracted wires and the built trees
+# Time the routed design with extracted wires and the built trees. The wires come first, as in
+# sign-off, because the port budgets take their reference pins from the arrivals when the SDC is read.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+puts "clock report: parasitics extracted"
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-puts "clock report: parasitics extracted"
 
 set rows {}
 set failures 0

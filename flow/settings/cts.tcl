@@ -17,9 +17,13 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_max_skew 25
 
 # Inferred clock gates are sized up this ladder until their output slew at SS is within the aim. At
-# 80 ps one register behind a gate read 60.6 ps at TT, over sign-off's 60 ps clock-pin limit.
+# 80 ps one register behind a gate read 60.6 ps at TT, over sign-off's 60 ps clock-pin limit, and at
+# 65 ps the routed wire still took it to 63.8 ps, because the estimate before routing runs low.
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set gate_slew_aim 65
+set gate_slew_aim 50
+# Distance of a register from the median of its gate's registers beyond which it gets a clone of the
+# gate, in um
+set gate_reach 20
 
 # Macro branch. Each column group is tuned until the mean of its SS and FF offsets lies within half a
 # delay buffer of the aim. Buffer delay shrinks to about 55% at FF, so SS lands early of the mean and

@@ -10,7 +10,9 @@ set route_adjustment 0.25
 # Global route: the repair after it aims at this setup slack, and detailed routing starts only at no
 # overflow and a worst setup slack above the floor
 set route_setup_margin 5
-set route_hold_margin 3
+# The hold margin covers the step from global-route estimates to extracted wires, which took 2.5 ps
+# off a scan input path that had been repaired to 3 ps
+set route_hold_margin 10
 set route_setup_floor -20
 
 # Fill, in both flavours because a gap next to an SLVT cell needs SLVT fill
@@ -20,3 +22,6 @@ foreach flavour $vt_flavours {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# Hold repair on the routed design, timed on extracted wires
+set eco_hold_margin 4

@@ -21,7 +21,7 @@ set scan_chain_count 8
 set chains_expected 1
 
 # First stages of the synchronizers, which no chain may end on
-set synchronizer_first_stages {*.first\[*\]* *.first\$*}
+set synchronizer_first_stage {\.first(\[[0-9]+\])?\$}
 
 # Height of the strips that a chain snakes through, in um
 set scan_strip_height 2.16
