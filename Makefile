@@ -110,7 +110,7 @@ ECO_DEF := $(FLOW_DIR)/eco.def
 eco: $(ECO_DEF)
 
 $(STAMPS)/eco: $(ROUTED) FORCE
-	@scripts/stamp.py $@ $(ROUTED) flow/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LAYOUT_COMMON)
+	@scripts/stamp.py $@ $(ROUTED) flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LAYOUT_COMMON)
 
 $(ECO_DEF): $(STAMPS)/eco
 	@echo "eco: log in $(FLOW_DIR)/eco.log"

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and again
 later from the plan alone. Every finding below has its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-Testbench runs are named by their ``+test=`` value. A run marked *pending*
-belongs to a stage that has not been built yet.
+Testbench runs are named by their ``+test=`` value, and layout runs by their
+number in ``runs/``.
 
 First review
 ------------
@@ -65,21 +65,23 @@ First review
        15 ps of its written value at both SS and FF.
      - serious
      - Superseded by case 6 of the second review.
-     - offset report after clock tree synthesis (*pending*)
+     - clock report of run 10: -37.9 ps at SS and -25.6 ps at FF
    * - 7
      - A hand-built H-tree does not balance gated branches (84 ps of skew
        against 80 ps allowed).
      - serious
      - A placed trunk to the die centre, with the tree builder below it.
-     - insertion-delay and skew report after clock tree synthesis
-       (*pending*)
+       A clock gate shared by far-apart registers is cloned, so that the
+       tree builder balances both parts.
+     - clock report of run 10: core_clk skew 19.9 ps at SS and 14.8 ps at
+       FF, insertion delay 218.6 ps at SS
    * - 8
      - The IR analysis adds 1.5 mW to about 6 mW of macro clock power, so a
        single stripe over a macro drops about half the budget.
      - moderate
      - The grid is sized for 7.5 mW a macro with fine M5 stripes over each
        macro, and idle macro clocks are gated.
-     - sign-off IR check on the first routed design (*pending*)
+     - sign-off IR check of run 10
    * - 9
      - The first floorplan stacked three macros in a 105 um column and
        faced one bank's pins into another.
@@ -145,4 +147,5 @@ facts, and the testbench compares every output in order.
      - serious
      - The offset is written at -30 ps, which allows -27.3 to -45 ps at SS.
        The tree aims at about -36 ps.
-     - offset report after clock tree synthesis (*pending*)
+     - clock report of run 10: pins from -40.1 to -35.0 ps at SS and from
+       -26.9 to -24.2 ps at FF

@@ -23,5 +23,3 @@ foreach flavour $vt_flavours {
     }
 }
 
-# Hold repair on the routed design, timed on extracted wires
-set eco_hold_margin 4
