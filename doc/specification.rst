@@ -211,7 +211,7 @@ tie). From it:
   It is the decision for the step 15 steps back in phase p, which is 180 data
   symbols back. The output symbol is (X2, X1) = (Z2 xor Z2', Y1), with Z2'
   the previous final Z2 of phase p. Every step replaces Z2' with the Z2 of its
-entry 15, whether or not it outputs.
+  entry 15, whether or not it outputs.
 
 When a channel frames, its decoder starts afresh. In the first step of each
 phase after framing, the phase's path metric word and survivors read as 0, so
@@ -426,17 +426,20 @@ standard cells, and synthesis gave 27,465 cells at L = 12, 28,796 at 14 and
 30,343 at 16, which placed as 31,966 (run 04). Every setting lies below the
 50,000 cells planned, so L = 16, the nearest, is built, and the block is
 smaller than planned. The block holds 6,530 registers, every one a scan flop.
+Synthesis infers 530 clock gates for 3,233 of them, which brings the
+synthesized count to 26,623 cells and the routed count to 30,221 (run 10).
 
 Floorplan
 ---------
 
 The floorplan script derives the outline from the synthesized area. Cells
-(4,368 um2 at synthesis) and macros (eight 8.36 x 33.6 um and one
-8.36 x 28.0 um, 2,481 um2) fill 54% of the core less the keep-out, in a
-1.6:1 die. That gives a die of 158.2 x 98.8 um (run 04). Placement adds
-buffers and resizes cells, which brings the utilization to 55.7%.
+(4,568 um2 at synthesis, counted as scan flops) and macros (eight
+8.36 x 33.6 um and one 8.36 x 28.0 um, 2,481 um2) fill 54% of the core less
+the keep-out, 13,054 um2, in a 1.6:1 die. That gives a die of
+155.2 x 96.9 um. Placement, the clock trees and hold repair add buffers and
+resize cells, which brings the utilization to 57.4% after routing (run 10).
 
-The PLL keep-out covers 8% of the die, 42.1 x 29.7 um, centred on the south
+The PLL keep-out covers 8% of the die, 41.4 x 29.2 um, centred on the south
 edge. It is a hard placement blockage and a routing blockage on M1 to M7, and
 the power grid avoids it.
 
@@ -500,3 +503,11 @@ shrinks to about 55% at FF. Within 15 ps of -30 ps at both corners means
 -27.3 to -45 ps at SS, and the tree aims at about -36 ps at SS, about -20 ps
 at FF. Hold buffers at the macro inputs are budgeted for the smaller FF
 offset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``df259a1``, the last commit that changes a file
+in ``rtl/``. From then on an RTL change needs a reason from a report, a review
+or a failing test, and the outline of 155.196 x 96.930 um is fixed, held by
+goals in the sign-off configuration.
