@@ -139,7 +139,7 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py flow/settings/platform.tcl
 	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@grep '^stream:' $(FLOW_DIR)/gds.log
 
-# Clock report of the routed design, one corner a session
+# Clock report of the routed design, one corner a run
 CLOCK_REPORT_DB ?= $(FLOW_DIR)/final.odb
 
 clock-report: $(FINAL_DEF)

@@ -30,7 +30,7 @@ class Case:
     checks: list = field(default_factory=list)
 
 
-# register helpers
+# register writes
 
 def ctrl(chan, value):
     return (CTRL_BASE + 4 * chan, value)

@@ -286,7 +286,7 @@ module input_stage_tb;
     write_pointer_core_before = dut.write_pointer_core;
   end
 
-  // Scenario helpers
+  // Scenario tasks
   task automatic fe_cycles(input int count);
     repeat (count) @(posedge fe_clk);
   endtask
