@@ -65,7 +65,7 @@ First review
        15 ps of its written value at both SS and FF.
      - serious
      - Superseded by case 6 of the second review.
-     - clock report of run 10: -37.9 ps at SS and -25.6 ps at FF
+     - clock report of run 11: -37.9 ps at SS and -25.6 ps at FF
    * - 7
      - A hand-built H-tree does not balance gated branches (84 ps of skew
        against 80 ps allowed).
@@ -73,7 +73,7 @@ First review
      - A placed trunk to the die centre, with the tree builder below it.
        A clock gate shared by far-apart registers is cloned, so that the
        tree builder balances both parts.
-     - clock report of run 10: core_clk skew 19.9 ps at SS and 14.8 ps at
+     - clock report of run 11: core_clk skew 19.9 ps at SS and 14.8 ps at
        FF, insertion delay 218.6 ps at SS
    * - 8
      - The IR analysis adds 1.5 mW to about 6 mW of macro clock power, so a
@@ -81,7 +81,7 @@ First review
      - moderate
      - The grid is sized for 7.5 mW a macro with fine M5 stripes over each
        macro, and idle macro clocks are gated.
-     - sign-off IR check of run 10
+     - sign-off IR check of run 11: 0.82% on VDD and 0.72% on VSS
    * - 9
      - The first floorplan stacked three macros in a 105 um column and
        faced one bank's pins into another.
@@ -147,5 +147,5 @@ facts, and the testbench compares every output in order.
      - serious
      - The offset is written at -30 ps, which allows -27.3 to -45 ps at SS.
        The tree aims at about -36 ps.
-     - clock report of run 10: pins from -40.1 to -35.0 ps at SS and from
+     - clock report of run 11: pins from -40.1 to -35.0 ps at SS and from
        -26.9 to -24.2 ps at FF

@@ -93,3 +93,14 @@ from = [
     "u_register_port.read_hold",
 ]
 reason = "FIFO words behind the write pointer, and the register request and read data held through the handshake"
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 155.19
+max = 155.20
+
+[[goal]]
+figure = "die_height_um"
+min = 96.92
+max = 96.94
