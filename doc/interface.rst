@@ -74,16 +74,19 @@ Index               Access  Contents
 =================== ======= ===============================================================
 ``0x0000``          RO      identification, ``0x4D444645``
 ``0x0001``          RO      [4:0] feedback lanes L
-``0x0010 + 4c``     RW      CTRL: [0] freeze, [1] train enable, [2] decision-directed allowed
+``0x0010 + 4c``     RW      CTRL: [0] freeze, [1] train enable, [2] decision-directed allowed,
+                            [3] format (0 broadcast, 1 reference)
 ``0x0011 + 4c``     RW      STEP: [7:0] mu_ff, [15:8] mu_fb
 ``0x0012 + 4c``     RW      LOCK: [15:0] lock threshold, [31:16] unlock threshold
 ``0x0013 + 4c``     RO      STATUS: [0] framed, [1] locked, [2] adapting, [3] write
-                            rejected (cleared by the read), [31:16] lock metric
+                            rejected (cleared by the read), [4] format in use, [31:16]
+                            lock metric
 ``0x1000 + 128c+k`` RW      feedforward coefficient k of channel c, k = 0 to 95
 ``0x2000 + 512c+k`` RW      feedback coefficient k + 1 of channel c, k = 0 to 24 L - 1
 =================== ======= ===============================================================
 
-Reset values: CTRL ``0x6`` (adapting, training on, decision-directed allowed),
+Reset values: CTRL ``0x6`` (adapting, training on, decision-directed allowed,
+broadcast format),
 STEP ``0x1010``, LOCK ``0x0600_0400``. Coefficients read back sign-extended to
 32 bits, and a write takes ``reg_wdata[15:0]``.
 
@@ -102,7 +105,38 @@ STATUS.adapting is 1 is not carried out: it is acknowledged, the memory keeps
 its value, and STATUS bit 3 is set. To load coefficients, set CTRL.freeze,
 read STATUS until adapting is 0, write, and clear freeze.
 
-A change of CTRL, STEP or LOCK takes effect at the channel's next pass.
+A change of CTRL.freeze, CTRL.train, CTRL.decision-directed, STEP or LOCK
+takes effect at the channel's next pass. CTRL.format is taken when the channel
+frames, and a change while it is framed takes effect at its next field-sync
+mark (see below).
+
+Segment formats
+~~~~~~~~~~~~~~~
+
+CTRL.format selects the segment of each channel: the broadcast segment of
+the ATSC Digital Television Standard, Part 2 (832 symbols, 828 of them data),
+or the reference segment of the Grand Alliance HDTV System Specification,
+section 6.2.1 (836 symbols, 832 data). The front end marks both in the same
+way. STATUS.format gives the format that the channel decodes, and STATUS.framed
+whether it is framed.
+
+On the ``dec_`` bus, each channel gives one symbol {X2, X1} for every data
+symbol of the field in transmitted order, with the trellis code removed, in
+both formats. ``dec_seg_sync`` marks data symbol 0 of every data segment and
+``dec_field_sync`` also that of data segment 0. After a channel frames, its
+first output is data symbol 0 of the field that follows the field-sync mark,
+and the output lags the input by 188 data symbols, so the last 188 data
+symbols of a field leave during the next field's first data segment. A
+field therefore gives 312 x 828 or 312 x 832 outputs, and a segment 828 or
+832 between two ``dec_seg_sync`` marks.
+
+A change of CTRL.format while the channel is framed takes effect at its next
+field-sync mark, which frames the channel again in the new format. The last
+212 data symbols of the field that the mark ends are then not output, so that
+field is short, and the next output is data symbol 0 of the new field with
+both marks. A later field-sync mark with an unchanged format, a lock loss or
+a change of the other CTRL fields never interrupts the output. A flush (a
+reset) stops the output until the channel frames again.
 
 Reset
 -----

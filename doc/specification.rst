@@ -17,33 +17,53 @@ and the floorplan.
 Signal format
 -------------
 
-The segment and field format, the trellis code and its 12-phase interleaving
-follow the Grand Alliance HDTV System Specification, section 6.2.
+The block decodes two segment formats, selected for each channel by
+CTRL.format (``interface.rst``). The broadcast format of the ATSC Digital
+Television Standard, Part 2 (A/53) is the reset value. The reference format
+of the Grand Alliance HDTV System Specification, section 6.2, stays
+supported. Both formats share the segment sync, the field structure, the
+PN511, the symbol levels and the trellis code, and differ only in the
+segment length, which changes the distance of each trellis encoder's symbols
+across a segment sync.
 
-* A segment has 836 symbols: 4 segment-sync symbols (+5, -5, -5, +5)
-  followed by 832 data symbols (section 6.2.1).
-* A field has 313 segments: one field-sync segment followed by 312 data
-  segments (section 6.2.1).
+* A segment starts with 4 segment-sync symbols (+5, -5, -5, +5).
+* A field has one field-sync segment followed by 312 data segments. Data
+  segments are numbered g = 0 to 311 from the field sync.
 * The field-sync segment carries, after its segment sync, the PN511
-  sequence in symbols 4 to 514 as binary levels +5 and -5 (section 6.2.2.5).
-  The block trains on the segment syncs and on the PN511 only. The three
-  PN63 sequences, whose middle polarity alternates, and the rest of the
-  segment are treated as unknown symbols.
+  sequence in symbols 4 to 514 as binary levels +5 and -5 (Grand Alliance
+  specification, section 6.2.2.5). The block trains on the segment syncs
+  and on the PN511 only. The rest of the segment, the three PN63 sequences
+  included, is treated as unknown symbols.
 * Data symbols take the eight levels -7, -5, ..., +7. The pilot is removed
   by the front end, so the block sees no DC offset.
-* Trellis coding uses twelve encoders on interleaved data symbols (section
-  6.2.2.4). Data symbols are counted from the first data symbol of a field,
-  across segment syncs, and data symbol q is coded by encoder q mod 12.
-  Because 832 is 4 mod 12, the first data symbol of data segment g belongs to
-  encoder 4g mod 12, and the previous symbol of every encoder across a
-  segment sync is 16 symbol periods back (12 data symbols and the 4 sync
-  symbols). Because 312 x 832 is 0 mod 12, a field again starts at encoder
-  0.
+* Twelve trellis encoders code interleaved data symbols. Segment-sync
+  symbols and the field-sync segment are not coded.
 
-Note that later broadcast practice shortened the segment to 828 data symbols
-(832 in all), which changes the encoder order across a segment sync. The block
-implements the reference's segment of 832 data symbols only, and does not
-frame on the shorter one.
+In both formats data symbol i of data segment g is coded by encoder
+(i + 4 (g mod 3)) mod 12, so the segments of a field run through the encoder
+orders 0 to 11, 4 to 11 then 0 to 3, and 8 to 11 then 0 to 7 in turn, and
+every field starts at encoder 0 because 312 is 0 mod 3. The formats differ in
+the number of data symbols in a segment, and with it in the distance from
+each encoder's last symbol in a segment to its first in the next.
+
+================================================ ===================== =====================
+Figure                                           Broadcast             Reference
+================================================ ===================== =====================
+symbols in a segment                             832                   836
+data symbols i in a data segment                 0 to 827              0 to 831
+unknown symbols of the field-sync segment        515 to 831            515 to 835
+last 12 data symbols of a segment                816 + k, k = 0 to 11  820 + k, k = 0 to 11
+next symbol of the same encoder                  data symbol k - 4     data symbol k
+                                                 (k >= 4) or k + 8
+                                                 (k < 4)
+distance across a segment sync, symbol periods   12 (k >= 4) or 24     16
+                                                 (k < 4)
+================================================ ===================== =====================
+
+In the reference format the encoders simply count data symbols across
+segment syncs (section 6.2.2.4), and 832 is 4 mod 12. In the broadcast format
+828 is 0 mod 12, and the shift by 4 for each segment comes from the standard's
+interleaving rule instead.
 
 PN511 generator
 ~~~~~~~~~~~~~~~
@@ -78,17 +98,30 @@ every flush of a channel, its samples are discarded until a sample with
 The pass for symbol n starts when x[2n] and x[2n+1] are both in the channel's
 FIFO. It produces the equalizer output for symbol s = n - 24, the cursor
 delay. Every later step of the pass (training reference, slicer, trellis
-decoder, output marks) uses the position of s. A field-sync mark on symbol n
-sets the position of s to segment 312, symbol 812, which is 24 symbol
+decoder, output marks) uses the position of s, given as (segment, symbol)
+with segment 0 the field-sync segment and segment g + 1 data segment g. A
+field-sync mark on symbol n sets the position of s to segment 312, symbol 808
+in the broadcast format or 812 in the reference format, which is 24 symbol
 periods before the next field starts, so positions stay exact.
 
 A channel is *framed* from its first field-sync mark after reset or flush,
 and the pass that takes the marked pair is already framed, with s at
-(312, 812). Before that the channel has no position, equalizes in blind mode,
-writes slicer decisions, and neither decodes nor outputs. A later field-sync
-mark sets the position again but does not restart the decoder. A mark on a
-mid-symbol sample is ignored. A flush keeps the sample and decision histories
-and their numbering, so a channel's symbol numbers run on across it.
+(312, 808) or (312, 812). Before that the channel has no position, equalizes
+in blind mode, writes slicer decisions, and neither decodes nor outputs. A
+later field-sync mark sets the position again but does not restart the
+decoder. A mark on a mid-symbol sample is ignored. A flush keeps the sample
+and decision histories and their numbering, so a channel's symbol numbers run
+on across it.
+
+The channel takes its format from CTRL.format when it frames. A write to
+CTRL.format while the channel is framed takes effect at the channel's next
+field-sync mark. If CTRL.format then differs from the format in use, that mark
+frames the channel afresh in the new format, as the first mark after a flush
+does, and STATUS.format follows. The decoder restarts, so the final decisions
+of the last 212 data symbols of the field that the mark ends are not output.
+The old decoder has output data symbols up to 188 behind its last step, which
+is 24 data symbols before the field's end, and the new one first outputs data
+symbol 0 of the next field.
 
 Arithmetic
 ----------
@@ -177,8 +210,9 @@ Trellis decoder
 ~~~~~~~~~~~~~~~
 
 The decoder takes one add-compare-select step for every data symbol of a
-framed channel, in the phase p = (data symbol count in the field) mod 12. It
-does not step on sync symbols or on the field-sync segment.
+framed channel, in the phase p of the symbol's encoder, (i + 4 (g mod 3))
+mod 12 for data symbol i of data segment g. It does not step on sync symbols
+or on the field-sync segment.
 
 Branch metrics for the four subsets (Z1, Z0) use the two levels of the subset,
 v0 = 128 x (2 (2 Z1 + Z0) - 7) and v1 = v0 + 1024::
@@ -208,10 +242,20 @@ tie). From it:
   state N, its chosen predecessor (N0, sel), and entry 1 (Z2, Y1) of N's new
   survivor, the level is formed from Z2, Z1 = Y1 and Z0 = N0 xor Y1;
 * the final decision is entry 15 (Z2, Y1) of the best state's new survivor.
-  It is the decision for the step 15 steps back in phase p, which is 180 data
-  symbols back. The output symbol is (X2, X1) = (Z2 xor Z2', Y1), with Z2'
-  the previous final Z2 of phase p. Every step replaces Z2' with the Z2 of its
-  entry 15, whether or not it outputs.
+  It is the decision for the step 15 steps back in phase p. The output symbol
+  is (X2, X1) = (Z2 xor Z2', Y1), with Z2' the previous final Z2 of phase p.
+  Every step replaces Z2' with the Z2 of its entry 15, whether or not it
+  outputs.
+
+Inside a segment, and in the reference format also across a segment sync,
+phase p steps every 12 data symbols, so the final decision is 180 data
+symbols back. Across a broadcast segment sync the steps of a phase are 8 or
+20 data symbols apart, so a step at data symbol i < 180 of a data segment
+(i = 12 m + j, j = 0 to 11) takes the final decision of data symbol q - 176
+for j < 8 and q - 188 for j >= 8, where q counts the data symbols of the
+field. Within each group of 12, those decisions arrive in the order of data
+symbols 4 to 11, then 0 to 3, and the output puts them back in order
+(Output).
 
 When a channel frames, its decoder starts afresh. In the first step of each
 phase after framing, the phase's path metric word and survivors read as 0, so
@@ -220,36 +264,71 @@ from 0.
 
 Each (channel, phase) also keeps the symbol number of its last step. The
 early decision is written to that history entry when it is less than 24
-symbols old, and is dropped otherwise, since the entry has been copied
-forward by then. A correction made in the pass of symbol s is seen by every
-pass after it, which sets how many near taps use slicer decisions:
+symbols old, and is dropped otherwise. At 24 symbols or more, the pass of s
+has already copied the entry forward into word s, and a correction of word s
+at edge 36 could miss the channel's next pass, which may read word s in its
+cycle 0 at edge 34. The write therefore lands in these cases:
 
-A pass always has exactly 12 taps on data symbols that no correction can
-have reached yet, the 12 most recent ones. Sync symbols carry known levels.
+================================= ================ ================ ==============
+Previous step of the phase        Age, periods     Early decision   Format
+================================= ================ ================ ==============
+inside a segment                  12               written          both
+across a segment sync             16               written          reference
+across a segment sync, k >= 4     12               written          broadcast
+across a segment sync, k < 4      24               dropped          broadcast
+across a field sync               over 800         dropped          both
+first step after framing          none             dropped          both
+================================= ================ ================ ==============
 
-================================ ==================================================
-Position of s                    Taps on uncorrected slicer decisions
-================================ ==================================================
-data symbol i >= 12 of a segment taps 1 to 12
-data symbol i < 12 of a segment  taps 1 to i, and i + 5 to 16 (the last data symbols
-                                 before the segment sync)
-field-sync segment               every tap on its unknown symbols (515 to 835),
-                                 which are never corrected
-first data of a field            as above, and the last 12 data symbols of the
-                                 previous field are never corrected
-================================ ==================================================
+In the broadcast format, data symbols 816 to 819 of every data segment
+therefore keep their slicer decisions. A correction made in the pass of
+symbol s is seen by every pass after it, which sets the taps that use slicer
+decisions. In the reference format these are always the 12 most recent data
+symbols. In the broadcast format they are fewer than 12 recent ones just
+after a segment sync, and in addition the taps on data symbols 816 to 819 of
+the previous segment. Sync symbols carry known levels.
+
+================================ ============================== ==============================
+Position of s                    Reference format               Broadcast format
+================================ ============================== ==============================
+data symbol i >= 12 of a data    taps 1 to 12                   taps 1 to 12, and i + 13 to
+segment                                                         i + 16
+data symbol i < 12 of a data     taps 1 to i, and i + 5 to 16   taps 1 to i, i + 5 to 12, and
+segment                                                         i + 13 to i + 16
+field-sync segment               every tap on its unknown       every tap on its unknown
+                                 symbols (515 to 835)           symbols (515 to 831)
+first data of a field            as for i < 12, and the last    as for i < 12, and the last
+                                 12 data symbols of the         12 data symbols of the
+                                 previous field                 previous field
+================================ ============================== ==============================
+
+A range whose first tap exceeds its last (i + 5 to 12 for i > 7) is empty,
+and taps beyond 24 L are left out. The field-sync segment's unknown
+symbols and the last 12 data symbols of a field are never corrected.
 
 Output
 ~~~~~~
 
-A channel outputs one final decision for every step once 180 data symbols of
+A channel outputs one final decision for every step once 188 data symbols of
 its first framed field have been stepped. The first output is data symbol 0
-of that field. The step at data symbol q of a field (q = 832 g + i in data
-segment g) outputs data symbol q - 180, which may lie in the previous field.
-``dec_seg_sync`` is set where i = 180, on data symbol 0 of a data segment,
-and ``dec_field_sync`` where also g = 0. Outputs of one channel
-leave in transmitted order. Outputs of different channels interleave in
-pass order.
+of that field. The step at data symbol q of a field (q = 828 g + i or
+q = 832 g + i in data segment g) outputs data symbol q - 188, which may lie in
+the previous field. Outputs of one channel leave in transmitted order in both
+formats. Outputs of different channels interleave in pass order.
+
+Each channel has a reorder buffer of 12 entries of (X2, X1). Every step,
+whether or not it outputs, writes its output symbol to entry t mod 12, where
+t counts the data symbols of the final decision's field. A step outputs entry
+(q - 188) mod 12 as it was before its own write, or its own output symbol
+where that is for data symbol q - 188 itself. A field holds 312 x 828 or
+312 x 832 data symbols, both 0 mod 12, so the entries run on across a field
+sync. In the reference format every output symbol waits 8 steps in the
+buffer. In the broadcast format a symbol taken at q - 176 waits 12 steps, and
+one taken at q - 188 leaves at once.
+
+``dec_seg_sync`` is set on data symbol 0 of a data segment, which the step at
+data symbol i = 188 of the segment outputs, and ``dec_field_sync`` where also
+g = 0.
 
 Reset state of the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,8 +336,9 @@ Reset state of the memories
 After ``core_rst_n`` a sweep of 128 cycles writes every word of the
 coefficient and history memories. All coefficients are 0 except the
 feedforward main tap c[49] = 16384, which multiplies x[2s], the on-time sample
-of the output symbol. Histories are 0. The decoder's memories are not swept,
-because a channel that frames starts every phase afresh.
+of the output symbol. Histories are 0. The decoder's memories and reorder
+buffers are not swept, because a channel that frames starts every phase
+afresh, and its first output reads an entry written after framing.
 
 Units
 -----
@@ -273,7 +353,7 @@ scheduler          core      Picks the channel of each 24-cycle pass, round-robi
                              channels that hold a sample pair, whose previous pass ended at
                              least 10 cycles ago, and for whose decisions the output FIFO has
                              room. Inserts a one-cycle bubble for a coefficient access.
-channel_context    core      Per-channel state: pairing, framing, position, trellis phase,
+channel_context    core      Per-channel state: pairing, framing, format, position, trellis phase,
                              lock detector, previous scaled errors, PN511 generator, saved
                              boundary data.
 ff_lane x 4        core      Feedforward multiply-accumulate and coefficient update. Lane i
@@ -284,7 +364,8 @@ adder_tree         core      Sums the 4 + L lane sums into y, pipelined.
 slicer_error       core      Slicer decision, the error of the channel's mode, the scaled
                              errors.
 trellis_decoder    core      One time-shared 4-state add-compare-select for 4 channels x 12
-                             phases. Writes early decisions back, gives final decisions.
+                             phases. Writes early decisions back, gives final decisions
+                             through a reorder buffer of 12 entries per channel.
 output_stage       core      Output FIFO of 16 entries and the ``dec_`` bus.
 register_port      cfg, core Request/acknowledge handshake into the core domain, and the
                              register file.
