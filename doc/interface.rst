@@ -29,6 +29,7 @@ Port                Dir    Clock     Function
 ``dec_symbol[1:0]`` out    core_clk  decoded bits {X2, X1}
 ``dec_seg_sync``    out    core_clk  data symbol 0 of a data segment
 ``dec_field_sync``  out    core_clk  data symbol 0 of the first data segment of a field
+``dec_format``      out    core_clk  segment format of the field, 0 broadcast, 1 reference
 ``reg_req``         in     cfg_clk   register request
 ``reg_write``       in     cfg_clk   1 for a write
 ``reg_addr[15:0]``  in     cfg_clk   register index
@@ -79,8 +80,8 @@ Index               Access  Contents
 ``0x0011 + 4c``     RW      STEP: [7:0] mu_ff, [15:8] mu_fb
 ``0x0012 + 4c``     RW      LOCK: [15:0] lock threshold, [31:16] unlock threshold
 ``0x0013 + 4c``     RO      STATUS: [0] framed, [1] locked, [2] adapting, [3] write
-                            rejected (cleared by the read), [4] format in use, [31:16]
-                            lock metric
+                            rejected (cleared by the read), [4] format in use, [5] slip
+                            (cleared by the read), [31:16] lock metric
 ``0x1000 + 128c+k`` RW      feedforward coefficient k of channel c, k = 0 to 95
 ``0x2000 + 512c+k`` RW      feedback coefficient k + 1 of channel c, k = 0 to 24 L - 1
 =================== ======= ===============================================================
@@ -117,26 +118,36 @@ CTRL.format selects the segment of each channel: the broadcast segment of
 the ATSC Digital Television Standard, Part 2 (832 symbols, 828 of them data),
 or the reference segment of the Grand Alliance HDTV System Specification,
 section 6.2.1 (836 symbols, 832 data). The front end marks both in the same
-way. STATUS.format gives the format that the channel decodes, and STATUS.framed
-whether it is framed.
+way. STATUS.format gives the format that the channel decodes, which is
+broadcast after reset.
 
 On the ``dec_`` bus, each channel gives one symbol {X2, X1} for every data
-symbol of the field in transmitted order, with the trellis code removed, in
-both formats. ``dec_seg_sync`` marks data symbol 0 of every data segment and
-``dec_field_sync`` also that of data segment 0. After a channel frames, its
-first output is data symbol 0 of the field that follows the field-sync mark,
-and the output lags the input by 188 data symbols, so the last 188 data
-symbols of a field leave during the next field's first data segment. A
-field therefore gives 312 x 828 or 312 x 832 outputs, and a segment 828 or
-832 between two ``dec_seg_sync`` marks.
+symbol in transmitted order, with the trellis code removed, in both formats.
+``dec_seg_sync`` marks data symbol 0 of every data segment, and
+``dec_field_sync`` also that of data segment 0. A segment therefore gives
+828 or 832 outputs. After a channel frames, its first output is data symbol
+0 of the field that follows the field-sync mark, and the output lags the
+decoder's step by 188 data symbols, so the last 188 data symbols of a field
+leave during the next field's first data segment. ``dec_format`` is the
+format in use when a symbol leaves. It changes only at the first output
+after a field-sync segment, 188 outputs ahead of ``dec_field_sync``, so the
+value that comes with ``dec_field_sync`` is the format of the field that it
+starts. Take the outer deinterleaver's segment length from it.
 
-A change of CTRL.format while the channel is framed takes effect at its next
-field-sync mark, which frames the channel again in the new format. The last
-212 data symbols of the field that the mark ends are then not output, so that
-field is short, and the next output is data symbol 0 of the new field with
-both marks. A later field-sync mark with an unchanged format, a lock loss or
-a change of the other CTRL fields never interrupts the output. A flush (a
-reset) stops the output until the channel frames again.
+A change of CTRL.format while the channel is framed is read at the next
+field-sync mark and applies from that field-sync segment on. The output goes
+on without a gap, and ``dec_format`` changes 188 outputs before the new
+field's ``dec_field_sync``. A write that
+the core carries out before the pass of the marked pair is issued takes
+effect at that mark, and a later one at the next.
+
+The block counts the data segments of a field from the marks, and checks
+only that each mark falls where a segment would start. A mark elsewhere,
+such as one from a signal in the other format, frames the channel again in
+the format that CTRL.format then gives, and sets STATUS.slip. Its output stops
+and resumes with data symbol 0 of the next field, which ``dec_field_sync``
+marks. A flush (a reset) stops the output until the channel frames again.
+Lock loss and changes of the other CTRL fields never interrupt the output.
 
 Reset
 -----
@@ -156,7 +167,10 @@ Reset alone  Effect
 ============ =================================================================================
 fe_rst_n     ``rx_ready`` is 0 from the synchronized assertion. Every channel is flushed: the
              samples in its FIFO are dropped, it becomes unframed and unlocked, its next pass
-             makes no update, and it pairs again from the next marked sample. Coefficients
+             makes no update, and it pairs again from the next marked sample. A pass of the
+             channel in flight when the flush reaches the core writes nothing into the
+             channel's state, and makes no trellis step or output unless its step has
+             already started. Decisions in the output FIFO still leave. Coefficients
              and registers keep their values. ``rx_ready`` returns after the core has
              acknowledged the flush, within 16 ``fe_clk`` cycles after release.
 core_rst_n   ``dec_valid`` is 0 from the synchronized assertion, and the output FIFO is

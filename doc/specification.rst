@@ -68,8 +68,8 @@ interleaving rule instead.
 PN511 generator
 ~~~~~~~~~~~~~~~
 
-The reference gives the length of the training sequence but not its
-generator. The block generates it with a 9-bit Fibonacci register ``p`` for
+The Grand Alliance specification gives the length of the training sequence
+but not its generator. The block generates it with a 9-bit Fibonacci register ``p`` for
 the polynomial x^9 + x^7 + x^6 + x^4 + x^3 + x + 1, preloaded with
 ``9'b010000000`` before field-sync symbol 4. Each symbol takes bit ``p[8]``
 as its value (1 is +5, 0 is -5), then shifts ``p`` left by one with
@@ -113,15 +113,25 @@ decoder. A mark on a mid-symbol sample is ignored. A flush keeps the sample
 and decision histories and their numbering, so a channel's symbol numbers run
 on across it.
 
-The channel takes its format from CTRL.format when it frames. A write to
-CTRL.format while the channel is framed takes effect at the channel's next
-field-sync mark. If CTRL.format then differs from the format in use, that mark
-frames the channel afresh in the new format, as the first mark after a flush
-does, and STATUS.format follows. The decoder restarts, so the final decisions
-of the last 212 data symbols of the field that the mark ends are not output.
-The old decoder has output data symbols up to 188 behind its last step, which
-is 24 data symbols before the field's end, and the new one first outputs data
-symbol 0 of the next field.
+The channel takes its format from CTRL.format when it frames, as the pass
+that takes the marked pair reads it. Every later field-sync mark reads
+CTRL.format in the same way, and the format read applies from the next
+field-sync segment on. The mark's pass sets the position of s in the format
+in use, the last 24 data symbols of the field are decoded in that format, and
+the new format takes over when s enters the field-sync segment. The decoder
+keeps running and the output goes on in order, so a change of format loses
+no symbol. The format in use is broadcast after reset, and a flush keeps it
+until the channel frames again.
+
+A field-sync mark follows a whole number of segments, so it must find s at
+symbol L - 24 of a data segment, with L the segment length of the format in
+use. The block takes the number of data segments in a field from the marks.
+A mark anywhere else (a slip, or a signal in the other format) frames the
+channel afresh, as the first mark after a flush does, in the format that
+CTRL.format then gives. The position and phases are set, the decoder
+restarts, the output stops until data symbol 0 of the next field, and
+STATUS.slip is set. The lock state, the lock metric, the scaled errors, the
+histories and the coefficients are kept.
 
 Arithmetic
 ----------
@@ -247,15 +257,19 @@ tie). From it:
   Every step replaces Z2' with the Z2 of its entry 15, whether or not it
   outputs.
 
-Inside a segment, and in the reference format also across a segment sync,
-phase p steps every 12 data symbols, so the final decision is 180 data
-symbols back. Across a broadcast segment sync the steps of a phase are 8 or
-20 data symbols apart, so a step at data symbol i < 180 of a data segment
-(i = 12 m + j, j = 0 to 11) takes the final decision of data symbol q - 176
-for j < 8 and q - 188 for j >= 8, where q counts the data symbols of the
-field. Within each group of 12, those decisions arrive in the order of data
-symbols 4 to 11, then 0 to 3, and the output puts them back in order
-(Output).
+Inside a segment, and across a segment sync that follows a reference data
+segment of 832 data symbols, phase p steps every 12 data symbols, so the
+final decision is 180 data symbols back. After a broadcast data segment of
+828 data symbols the steps of a phase across the sync are 8 or 20 data
+symbols apart. A step at data symbol i < 180 of the next data segment
+(i = 12 m + j, j = 0 to 11) then takes the final decision of data symbol
+q - 176 for j < 8 and q - 188 for j >= 8, where q counts data symbols across
+segments. Within each group of 12, those decisions arrive in the order of
+data symbols 4 to 11, then 0 to 3, and the output puts them back in order
+(Output). Data segment 0 of a field follows the last data segment of the
+previous field in the same way, with the field-sync segment in place of the
+segment sync, and after a change of format that data segment is in the other
+format.
 
 When a channel frames, its decoder starts afresh. In the first step of each
 phase after framing, the phase's path metric word and survivors read as 0, so
@@ -291,20 +305,21 @@ the previous segment. Sync symbols carry known levels.
 ================================ ============================== ==============================
 Position of s                    Reference format               Broadcast format
 ================================ ============================== ==============================
-data symbol i >= 12 of a data    taps 1 to 12                   taps 1 to 12, and i + 13 to
-segment                                                         i + 16
-data symbol i < 12 of a data     taps 1 to i, and i + 5 to 16   taps 1 to i, i + 5 to 12, and
-segment                                                         i + 13 to i + 16
-field-sync segment               every tap on its unknown       every tap on its unknown
-                                 symbols (515 to 835)           symbols (515 to 831)
-first data of a field            as for i < 12, and the last    as for i < 12, and the last
-                                 12 data symbols of the         12 data symbols of the
-                                 previous field                 previous field
+data symbol i >= 12 of data      taps 1 to 12                   taps 1 to 12, and i + 13 to
+segments 1 to 311                                               i + 16
+data symbol i < 12 of data       taps 1 to i, and i + 5 to 16   taps 1 to i, i + 5 to 12, and
+segments 1 to 311                                               i + 13 to i + 16
+data symbol i of data segment 0  taps 1 to min(i, 12), and      taps 1 to min(i, 12), and
+                                 i + 5 to i + 325               i + 5 to i + 321
+symbol j of the field-sync       taps j + 1 to j + 12, and      taps j + 1 to j + 12, and
+segment                          1 to j - 514 for j >= 515      1 to j - 514 for j >= 515
 ================================ ============================== ==============================
 
 A range whose first tap exceeds its last (i + 5 to 12 for i > 7) is empty,
-and taps beyond 24 L are left out. The field-sync segment's unknown
-symbols and the last 12 data symbols of a field are never corrected.
+and taps beyond 24 L are left out. In data segment 0 the taps from i + 5 on
+reach the field-sync segment's unknown symbols, and in the field-sync
+segment taps j + 1 to j + 12 reach the last 12 data symbols of the field.
+Neither is ever corrected.
 
 Output
 ~~~~~~
@@ -322,13 +337,13 @@ t counts the data symbols of the final decision's field. A step outputs entry
 (q - 188) mod 12 as it was before its own write, or its own output symbol
 where that is for data symbol q - 188 itself. A field holds 312 x 828 or
 312 x 832 data symbols, both 0 mod 12, so the entries run on across a field
-sync. In the reference format every output symbol waits 8 steps in the
-buffer. In the broadcast format a symbol taken at q - 176 waits 12 steps, and
-one taken at q - 188 leaves at once.
+sync. A symbol taken at q - 180 waits 8 steps in the buffer, one taken at
+q - 176 waits 12 steps, and one taken at q - 188 leaves at once.
 
 ``dec_seg_sync`` is set on data symbol 0 of a data segment, which the step at
 data symbol i = 188 of the segment outputs, and ``dec_field_sync`` where also
-g = 0.
+g = 0. ``dec_format`` gives the format in use at the step, which is that of
+the field that ``dec_field_sync`` starts.
 
 Reset state of the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
