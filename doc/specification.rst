@@ -508,8 +508,10 @@ two-flop synchronizers. Each is bounded by a maximum delay of one
 
 In ``func`` mode ``test_mode`` is 0. In ``shift`` mode all three clocks run at
 100 MHz, with ``scan_en`` and ``test_mode`` at 1. Every clock gate is an
-integrated clock gate whose test enable is ``test_mode``. Scan chains never
-mix clock domains, so they need no lockup latches.
+integrated clock gate. The nine macro clock gates take ``test_mode`` as their
+test enable. The gates that synthesis infers take ``scan_en``, which the scan
+stage connects after the floorplan, so that they open for every shift. Scan
+chains never mix clock domains, so they need no lockup latches.
 
 Timing is signed off for setup at SS (0.63 V, 100 C) and for hold at FF and
 SS. Power and IR drop are taken at TT.
