@@ -27,6 +27,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 include tools/tools.mk
 include mk/verify.mk
 include mk/scan.mk
+include mk/handoff.mk
 
 export FLOW_DIR THREADS
 export SDC_FILES := $(FLOW_SDC)
@@ -167,14 +168,14 @@ pictures: $(PLACED) $(FINAL_DEF)
 	    echo "pictures: $(FLOW_DIR)/$$stage.png"; \
 	done
 
-# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks. Each part
-# runs even when an earlier one fails, and the target fails if any did.
+# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks and the
+# hand-off views. Each part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift four-state-netlist clock-report; do \
+	for check in scan-shift four-state-netlist clock-report handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -1,0 +1,125 @@
+Mammoth-DFE hand-off views
+==========================
+
+``mammoth_dfe`` goes to the chip as a hard block of 155.196 x 96.930 um in
+ASAP7, routed on M1 to M7 and fed through its M7 straps. These views describe
+the signed-off layout to the chip's floorplan, router, timer and physical
+checks. ``make handoff`` writes them into ``build/handoff/`` from the final
+layout in ``build/flow/``, which it builds first where needed, and
+``make signoff`` writes them too. After ``make final`` the views take about a
+minute.
+
+Views
+-----
+
+=================================== ================================================== ====================
+File                                Contents                                           Read by
+=================================== ================================================== ====================
+``mammoth_dfe.gds``                 the signed-off layout, macros as empty cells       GDS merge, DRC, LVS
+``mammoth_dfe.lef``                 abstract: pins, supply pins, obstructions          floorplan, router
+``mammoth_dfe_SS.lib``              timing model at SS (0.63 V, 100 C)                 timer
+``mammoth_dfe_TT.lib``              timing model at TT (0.70 V, 25 C)                  timer
+``mammoth_dfe_FF.lib``              timing model at FF (0.77 V, 0 C)                   timer
+``mammoth_dfe.v``                   netlist without fill, tap and decap cells          timer, simulator
+``mammoth_dfe_physical.v``          netlist with every cell and the VDD and VSS nets   LVS, power analysis
+``mammoth_dfe_SS.spef``             parasitics at SS                                   timer
+``mammoth_dfe_TT.spef``             parasitics at TT                                   timer
+``mammoth_dfe_FF.spef``             parasitics at FF                                   timer
+``mammoth_dfe_func.sdc``            functional constraints                             timer
+``mammoth_dfe_shift.sdc``           scan shift constraints                             timer
+``README.rst``                      this document                                      you
+=================================== ================================================== ====================
+
+The SDC and Liberty files give times in ps and capacitances in fF, as the
+ASAP7 cell libraries do.
+
+Layout
+------
+
+The GDS is the stream that sign-off checks (``build/flow/final.gds``), with
+top cell ``mammoth_dfe`` and a bounding box equal to the die. The nine register-file macros (eight
+``fakeregfile_128x64`` and one ``fakeregfile_64x64``) have no layout in the
+kit. The GDS therefore holds each of them as an abstract, an empty cell of the
+macro's name, and the chip's merge must put the memory's layout in its place.
+Until that is done, DRC and LVS see the macros as black boxes.
+
+Abstract
+--------
+
+The LEF abstract is a ``CLASS BLOCK`` macro of the die's size. Its pins are
+those of ``doc/interface.rst``:
+
+============================================= ======= =====================
+Pins                                          Layer   Edge
+============================================= ======= =====================
+``rx_*``, ``fe_clk``, ``fe_rst_n``            M4      west
+``dec_*``                                     M4      east
+``reg_*``, ``cfg_clk``, ``cfg_rst_n``         M5      north
+``core_clk``, ``core_rst_n``, scan pins       M5      south
+``VDD``, ``VSS``                              M7      straps across the die
+============================================= ======= =====================
+
+The supply pins are the block's M7 straps, 0.544 um wide on a 10.8 um pitch,
+and the chip connects to them from M8. The straps over the PLL keep-out start
+north of it.
+
+Every layer that the block uses, M1 to M7 and the threshold implants, is
+blocked over the whole die, so the chip routes over the block on M8 and M9
+only. The PLL keep-out, 41.364 x 29.160 um at x = 56.916 um on the south edge,
+is also listed as a rectangle of its own on each of M1 to M7, so that you can
+find it in the abstract. Inside the block it is a hard placement blockage and
+a routing blockage on the same layers.
+
+Timing models
+-------------
+
+Each Liberty file holds one cell, ``mammoth_dfe``, in a library named after
+its corner (``mammoth_dfe_SS`` and so on). The models are written from the
+routed layout with the hand-off parasitics and the functional constraints,
+each corner in a session of its own, because a session with several corners
+gives every model the slow corner's clock-to-output delays. The input drivers
+are taken out of the constraints first, because the model writer counts a
+port's driver into every arc from that port, and the chip then pays for the
+drive twice. The block's own derates stay in (5% on cells and nets, 10% on
+the macros), so a derate that the chip puts on the block's cell comes on top
+of them.
+
+The register-file macros have a typical-only timing view, which sign-off
+derates by 10% at every corner, so every path through them is an estimate.
+The header comment of each model says whether any of its arcs passes through
+a macro and, if so, names the ports. On this layout none does.
+
+The models cover the functional mode only. They leave out path exceptions
+with ``-through`` or ``-to``, such as the crossing bounds, so an arc that such
+an exception relaxes is tighter in the model than in sign-off.
+
+Constraints
+-----------
+
+Each SDC file stands alone. The constraint files of the mode, as
+``signoff/mammoth_dfe.toml`` lists them, are read on the routed layout with
+its parasitics at SS, TT and FF, and written out again, so every budget is a
+number and no file is sourced. The port budgets refer to the register clock
+pin nearest the mean clock arrival at all three corners (``-reference_pin``),
+which is how sign-off counts them. You therefore read the SDC with
+``mammoth_dfe.v``, and the clocks are propagated.
+
+The input drivers name only the cell (``BUFx4_ASAP7_75t_L``) and not its
+library, so that the same file reads at any corner.
+
+Parasitics
+----------
+
+The SPEF files are extracted from the routed DEF with the ASAP7 extraction
+rules and the platform's via resistances, as sign-off does, and equal its
+files. ASAP7 has a single set of extraction rules, so the three corners carry
+the same parasitics, and only the Liberty files differ between them.
+
+Netlists
+--------
+
+``mammoth_dfe.v`` holds the logic, the clock trees, the scan chains and the
+hold buffers, and leaves out the fill, tap and decap cells (about 50,000),
+which have no timing view. ``mammoth_dfe_physical.v`` adds them, together with the
+``VDD`` and ``VSS`` ports and the supply pin of every cell, for LVS and power
+analysis.
