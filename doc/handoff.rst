@@ -107,6 +107,13 @@ which is how sign-off counts them. You therefore read the SDC with
 The input drivers name only the cell (``BUFx4_ASAP7_75t_L``) and not its
 library, so that the same file reads at any corner.
 
+In scan shift, ``test_mode`` holds every clock gate's SE at 1. The kit's
+clock gates put a ``when`` condition on ENA and SE on their CLK to GCLK arc,
+and OpenSTA then passes no edge through them, which leaves the registers
+behind each gate untimed. To time shift as sign-off does, you read copies of
+the ``SEQ`` libraries with that condition taken out, as ``make handoff-check``
+does.
+
 Parasitics
 ----------
 
@@ -123,3 +130,35 @@ hold buffers, and leaves out the fill, tap and decap cells (about 50,000),
 which have no timing view. ``mammoth_dfe_physical.v`` adds them, together with the
 ``VDD`` and ``VSS`` ports and the supply pin of every cell, for LVS and power
 analysis.
+
+Checking the views
+------------------
+
+``make handoff-check`` reads every view back in a fresh session of the tool
+that consumes it, and fails on any fault. It takes about five minutes and is
+not part of ``make ci``.
+
+================ =========== ====================================================
+Session          Tool        Checks
+================ =========== ====================================================
+abstract         OpenROAD    the LEF is complete and of class BLOCK, every signal
+                             pin lies on M4 or M5 at the die edge, ``VDD`` and
+                             ``VSS`` are M7 straps, the keep-out is obstructed on
+                             M1 to M7, the physical netlist links with its fill,
+                             tap and decap cells, and each model has the
+                             abstract's pins and the estimate note
+func, shift      OpenROAD    the netlist links with every cell timed at SS, TT
+                             and FF, the SDC holds SDC commands only, every
+                             loaded net has parasitics at each corner,
+                             ``check_setup`` leaves nothing open but the
+                             asynchronous inputs and endpoints that a path delay
+                             bounds, and no slack is negative
+GDS              KLayout     one top cell, a box equal to the die, shapes on M1
+                             to M7 and V1 to V6, a label for every pin, and the
+                             nine macro instances
+================ =========== ====================================================
+
+The session logs are kept in ``build/flow/handoff_check/``. To check another
+copy of the views, give its folder as ``HANDOFF_DIR``. A copy with a truncated
+LEF fails in every OpenROAD session, and a functional SDC without ``fe_clk``
+fails on the unclocked registers and unconstrained endpoints of that domain.

@@ -42,4 +42,35 @@ handoff: $(FINAL_GDS)
 	@cp doc/handoff.rst $(HANDOFF_DIR)/README.rst
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
 
-.PHONY: handoff
+# Read each view back in the tool that consumes it: the abstract, models and physical netlist, then
+# the netlist, parasitics and constraints of each mode in openroad, and the GDS in KLayout. Every part
+# runs, and the target fails if any found a fault.
+HANDOFF_CHECK_WORK := $(FLOW_DIR)/handoff_check
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK_WORK)
+	@mkdir -p $(HANDOFF_CHECK_WORK)
+	@status=0; \
+	log=$(HANDOFF_CHECK_WORK)/abstract.log; \
+	echo "handoff-check: abstract, models and physical netlist, log in $$log"; \
+	HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -threads $(THREADS) -exit scripts/handoff_check_abstract.tcl > $$log 2>&1 \
+	    || { grep -E '^Error|\[ERROR' $$log; status=1; }; \
+	grep '^handoff-check:' $$log; \
+	for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_CHECK_WORK)/timing_$$mode.log; \
+	    echo "handoff-check: $$mode netlist, parasitics and constraints, log in $$log"; \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_CHECK_WORK) HANDOFF_MODE=$$mode \
+	        openroad -no_init -threads $(THREADS) -exit scripts/handoff_check_timing.tcl > $$log 2>&1 \
+	        || { grep -E '^Error|\[ERROR' $$log; status=1; }; \
+	    grep '^handoff-check:' $$log; \
+	done; \
+	log=$(HANDOFF_CHECK_WORK)/gds.log; \
+	echo "handoff-check: GDS, log in $$log"; \
+	klayout -zz -r scripts/handoff_check_gds.py -rd handoff_dir=$(HANDOFF_DIR) > $$log 2>&1 \
+	    || { grep -A2 '^ERROR' $$log; status=1; }; \
+	grep '^handoff-check:' $$log; \
+	if [ $$status -eq 0 ]; then echo "handoff-check: every view read back clean"; \
+	else echo "handoff-check: FAILED"; fi; \
+	exit $$status
+
+.PHONY: handoff handoff-check

@@ -1,0 +1,158 @@
+# Read-back of the hand-off netlist, parasitics and constraints of one mode
+
+source flow/settings/platform.tcl
+source flow/settings/synth.tcl
+
+set handoff_dir $::env(HANDOFF_DIR)
+set work_dir $::env(HANDOFF_WORK)
+set mode $::env(HANDOFF_MODE)
+set sdc_name ${top}_$mode.sdc
+set corners {SS TT FF}
+set faults {}
+
+proc fault {message} {
+    global faults
+    lappend faults $message
+    puts "handoff-check: FAULT $message"
+}
+
+# Return whether a path delay bounds the paths that report_checks selects with the given options
+proc bounded {selection} {
+    global work_dir
+    report_checks {*}$selection -format end > $work_dir/bounded.rpt
+    set report_file [open $work_dir/bounded.rpt]
+    set text [read $report_file]
+    close $report_file
+    expr {[string match "*max_delay*" $text] && [regexp {\((MET|VIOLATED)\)} $text]}
+}
+
+# Check that the constraints stand alone: SDC commands only, with no variable, file or installation path
+set sdc_file [open $handoff_dir/$sdc_name]
+set sdc_text [read $sdc_file]
+close $sdc_file
+foreach line [split [string map [list "\\\n" " "] $sdc_text] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set command [lindex [split $line] 0]
+    if {![regexp {^(create_\w+|set_\w+|current_design|group_path)$} $command]} {
+        fault "$sdc_name runs $command"
+    }
+    set unbraced [regsub -all {\{[^{}]*\}} $line {}]
+    if {[string first "\$" $unbraced] >= 0} {
+        fault "$sdc_name reads a variable: $line"
+    }
+    if {[regexp {/opt/|PDK_ROOT|FLOW_HOME|\.tcl\M} $line]} {
+        fault "$sdc_name names a file: $line"
+    }
+}
+
+# Read the kit at the three corners, the abstract and the netlist
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_lef $handoff_dir/$top.lef
+define_corners {*}$corners
+
+# Read copies of the libraries whose clock gates carry a when condition on their CLK to GCLK arc. The
+# timer passes no edge through a gate whose SE is held at 1 under that condition, which would leave the
+# registers behind every gate untimed in shift mode. Sign-off reads such copies as well.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+foreach corner $corners {
+    foreach lib [concat [cell_libs $corner] $macro_libs] {
+        if {[file extension $lib] eq ".lib"} {
+            set lib_file [open $lib]
+            set text [read $lib_file]
+            close $lib_file
+            if {[string first $gate_condition $text] >= 0} {
+                set lib $work_dir/[file tail $lib]
+                set lib_file [open $lib w]
+                puts -nonewline $lib_file [string map [list $gate_condition ""] $text]
+                close $lib_file
+            }
+        }
+        read_liberty -corner $corner $lib
+    }
+}
+read_verilog $handoff_dir/$top.v
+link_design $top
+
+# Check that every cell of the netlist has a timing view
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict incr masters [[$inst getMaster] getName]
+}
+dict for {name count} $masters {
+    if {[get_lib_cells -quiet */$name] eq ""} {
+        fault "$top.v holds $count cells $name without a timing view"
+    }
+}
+puts "handoff-check: $top.v, [tcl::mathop::+ {*}[dict values $masters]] instances of [dict size $masters] cells"
+
+# Read the parasitics and check that every driver of a loaded net has them
+foreach corner $corners {
+    read_spef -corner $corner $handoff_dir/${top}_$corner.spef
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [string first " " $pin_name] >= 0} continue
+    incr unannotated
+    set driver [concat [get_pins -quiet $pin_name] [get_ports -quiet $pin_name]]
+    set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : ""}]
+    if {$net eq ""} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+        lappend loaded $pin_name
+    }
+}
+if {[llength $loaded]} {
+    fault "[llength $loaded] drivers of loaded nets without parasitics, such as [join [lrange $loaded 0 4] {, }]"
+}
+puts "handoff-check: ${top}_SS.spef, _TT.spef and _FF.spef, [expr {$unannotated - [llength $loaded]}] drivers of unloaded nets without parasitics"
+
+# Read the constraints and check that they time every endpoint, port and register
+read_sdc $handoff_dir/$sdc_name
+with_output_to_variable report { check_setup -verbose }
+set kind ""
+set bounded_count 0
+set open_items {}
+foreach line [split $report "\n"] {
+    if {[regexp {^Warning: (.*?)\.?$} $line -> kind]} continue
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[string match "*input ports missing set_input_delay*" $kind] && [bounded [list -from [get_ports $name]]]} {
+        incr bounded_count
+        continue
+    }
+    if {[string match "*unconstrained endpoints*" $kind] &&
+        [bounded [list -to [concat [get_pins -quiet $name] [get_ports -quiet $name]]]]} {
+        incr bounded_count
+        continue
+    }
+    dict lappend open_items $kind $name
+}
+dict for {kind names} $open_items {
+    fault "$kind, such as [join [lrange $names 0 4] {, }]"
+}
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+puts "handoff-check: $sdc_name, clocks [join $clocks {, }], $bounded_count asynchronous inputs and endpoints bounded by a path delay"
+
+# Report the slack of each corner, which must not be negative
+foreach corner $corners {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts [format "handoff-check: %s at %s, setup slack %.1f ps, hold slack %.1f ps" $mode $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+        fault "negative slack in $mode at $corner"
+    }
+}
+
+if {[llength $faults]} {
+    puts "handoff-check: [llength $faults] faults in the $mode views"
+    exit 1
+}
+puts "handoff-check: netlist, parasitics and $mode constraints read back clean"
