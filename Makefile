@@ -150,6 +150,19 @@ clock-report: $(FINAL_DEF)
 	    [ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
 
+# Worst slack of the coefficient and accumulator loops and the macro paths, one corner a run
+SKEW_LOOPS_DB ?= $(FLOW_DIR)/final.odb
+
+skew-loops: $(FINAL_DEF)
+	@for corner in slow fast; do \
+	    START_DB=$(SKEW_LOOPS_DB) CORNERS=$$corner $(LAYOUT) scripts/skew_loops.tcl \
+	        > $(FLOW_DIR)/skew_loops_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/skew_loops_$$corner.log; exit 1; }; \
+	    grep -E '^skew loops: [^ ]+ at ' $(FLOW_DIR)/skew_loops_$$corner.log; \
+	done
+	@python3 scripts/skew_loops_table.py $(FLOW_DIR)/reports/skew_loops_slow.tsv $(FLOW_DIR)/reports/skew_loops_fast.tsv
+
+.PHONY: skew-loops
+
 # The report on the placed design, which has no clock tree, must fail
 clock-report-check: $(PLACED)
 	@if $(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FLOW_DIR)/place.odb; then \
