@@ -13,8 +13,11 @@ FLOW_SDC := constraints/clocks.sdc constraints/environment.sdc constraints/rx_bu
     constraints/dec_bus.sdc constraints/reg_port.sdc constraints/scan_ports.sdc \
     constraints/resets.sdc constraints/crossings.sdc
 
+# The layout stages also take the skew schedule as clock latency until the tree is built
+LAYOUT_SDC := $(FLOW_SDC) constraints/scheduled_latency.sdc
+
 SETTINGS := $(wildcard flow/settings/*.tcl)
-LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(FLOW_SDC)
+LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(LAYOUT_SDC) constraints/skew_schedule.tcl
 
 NETLIST := $(FLOW_DIR)/synth/mammoth_dfe.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.def
@@ -29,7 +32,7 @@ include mk/verify.mk
 include mk/scan.mk
 
 export FLOW_DIR THREADS
-export SDC_FILES := $(FLOW_SDC)
+export SDC_FILES := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 
@@ -45,7 +48,7 @@ $(STAMPS)/synth: FORCE
 $(NETLIST): $(STAMPS)/synth
 	@echo "synth: $(words $(RTL_FILES)) files from $(RTL_LIST), log in $(FLOW_DIR)/synth.log"
 	@mkdir -p $(FLOW_DIR)/synth
-	@SYNTH_DIR=$(FLOW_DIR)/synth RTL_FILES="$(RTL_FILES)" FB_LANES="$(FB_LANES)" \
+	@SYNTH_DIR=$(FLOW_DIR)/synth RTL_FILES="$(RTL_FILES)" FB_LANES="$(FB_LANES)" SDC_FILES="$(FLOW_SDC)" \
 	    $(SYNTHESIZE) > $(FLOW_DIR)/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	@$(CHECK_LOG) $(FLOW_DIR)/synth.log
 	@grep -E '^(cells|registers|area|worst slack|synthesis:) ' $(FLOW_DIR)/synth.log

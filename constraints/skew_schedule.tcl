@@ -1,7 +1,8 @@
 # Skew schedule of core_clk
 
-# The clock tree stage reads this file, and the timer does not. Before the clock tree exists it has no
-# effect on timing, since the clocks are ideal up to then.
+# The clock tree stage builds these offsets. Before the tree, the layout stages time with them as clock
+# latency on the listed pins (constraints/scheduled_latency.sdc), and drop that latency once the tree is
+# built. Sign-off does not read this file.
 #
 # Each group gives its clock pins, the offset in ps against the mean arrival at the core_clk registers,
 # and the reason for the offset. Offsets stay within -120 to +120 ps, and each is realized within 15 ps

@@ -504,6 +504,13 @@ shrinks to about 55% at FF. Within 15 ps of -30 ps at both corners means
 at FF. Hold buffers at the macro inputs are budgeted for the smaller FF
 offset.
 
+Before the tree exists, the layout stages give each scheduled pin its written
+offset as ideal clock latency, so that placement and its repair time the
+macro paths as the tree will clock them. The clock tree stage removes that
+latency before it builds the tree, because a latency on a pin would hold the
+clock ideal from that pin on. The later stages and sign-off time the built
+tree with propagated clocks only.
+
 RTL freeze
 ----------
 

@@ -12,6 +12,12 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Drop the scheduled latency that placement timed with. The tree builder does not read it, and left in
+# it would hold the macro clocks ideal while their branch is tuned.
+dict for {group entry} $skew_schedule {
+    unset_clock_latency [get_pins [dict get $entry pins]]
+}
+
 proc to_dbu {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }

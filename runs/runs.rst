@@ -4,7 +4,8 @@ Runs
 Every run that decided something has a record of its own, listed in the last column of
 ``runs/runs.csv``. Setup is reported at SS with ideal clocks and placement wire estimates, the
 scan flops in place, 5% derates and 27 ps of uncertainty, so it is an estimate until the clock tree
-and routing exist. The register-file macros have a typical view only, so every path through them is
+and routing exist. From run 12 on, the ideal clocks reach the macro clock pins at their scheduled
+offset. The register-file macros have a typical view only, so every path through them is
 an estimate too. Hold, overflow and DRC are not run before the clock tree and routing.
 
 .. csv-table::
