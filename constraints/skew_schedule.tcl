@@ -7,14 +7,35 @@
 # Each group gives its clock pins, the offset in ps against the mean arrival at the core_clk registers,
 # and the reason for the offset. Offsets stay within -120 to +120 ps, and each is realized within 15 ps
 # of its written value at SS and at FF.
+#
+# Skew may be scheduled in three places: the coefficient read-modify-write loops, the accumulator loops
+# and the register-file clock pins. Only the clock pins have an offset. The worst slack of each place
+# comes from make skew-loops on the routed design of run 12.
 
-# Register-file clock pins
+# Coefficient read-modify-write loops: no offset
+#
+# A coefficient goes from the macro's read register to the lane's coef_q, through two (feedback) or three
+# (feedforward) delay registers and the update adder to coef_write_q, and back to the macro's write pins
+# five or six cycles after the read. Every step is one cycle between registers. The two macro ends take
+# the clock pins' offset, which gives the read step 30 ps of setup and takes 30 ps from the write-back,
+# and both keep over 500 ps. The lane registers need no offset, since every step meets at both corners.
+# The step that is tightest for setup, the update adder, is also short of hold margin (+22.9 ps at FF),
+# so a later clock at coef_write_q would only trade one for the other. Worst slack: setup +40.7 ps at
+# SS (update adder), hold +12.1 ps at FF (delay registers).
+
+# Accumulator loops: no offset
+#
+# Each lane sum (sum_q) adds to its own value every cycle. Launch and capture are the same registers, so
+# any offset cancels. Worst slack: setup +84.1 ps at SS, hold +40.3 ps at FF.
+
+# Register-file clock pins: -30 ps
 #
 # The macros ask for 50 ps of hold at about 1,300 input pins. Clocking them early lets one buffer a pin at
 # most cover that hold time, where zero offset would break the hold-buffer area budget, and it adds
 # slack to the same-cycle read. An offset made of buffer delay shrinks to about 55% at FF. The written
 # value is therefore -30 ps, aimed at about -36 ps at SS and -20 ps at FF, because a value of -50 ps
-# leaves too little of the 15 ps realization window at both corners.
+# leaves too little of the 15 ps realization window at both corners. Worst slack of the paths into and
+# out of the macros: setup +181.8 ps at SS, hold +18.4 ps at FF.
 set skew_schedule {
     macro_clocks {
         offset_ps -30

@@ -495,14 +495,37 @@ below it, because it balances gated branches against free ones. The
 insertion delay must stay within 350 ps at SS, and skew outside scheduled
 groups within 80 ps.
 
-The skew schedule has one group. The ``rclk`` and ``wclk`` pins of the nine
-macros are written at -30 ps against the mean register arrival, because the
-macro model asks about 50 ps of hold at each of its inputs, which at zero
-offset would take several hold buffers a pin. An offset made of buffer delay
-shrinks to about 55% at FF. Within 15 ps of -30 ps at both corners means
--27.3 to -45 ps at SS, and the tree aims at about -36 ps at SS, about -20 ps
-at FF. Hold buffers at the macro inputs are budgeted for the smaller FF
-offset.
+Skew may be scheduled in three places, and ``constraints/skew_schedule.tcl``
+gives the offset of each with its reason. The worst slack in the table comes
+from ``make skew-loops`` on the routed design of run 12, with extracted wires
+and propagated clocks.
+
+================================== ======== ============ ==========
+Place                              Offset   Setup at SS  Hold at FF
+================================== ======== ============ ==========
+Coefficient read-modify-write loop none     +40.7 ps     +12.1 ps
+Accumulator loop                   none     +84.1 ps     +40.3 ps
+Register-file clock pins           -30 ps   +181.8 ps    +18.4 ps
+================================== ======== ============ ==========
+
+A coefficient goes from the macro's read register to the lane, through two
+or three delay registers and the update adder, and back to the macro's write
+pins five or six cycles after the read, one register step a cycle. Its two
+macro ends take the clock pins' offset, which moves 30 ps of setup from the
+write-back to the read, and both keep over 500 ps. Every step between lane
+registers meets at both corners, and the update adder, which is tightest for
+setup, has only 22.9 ps of hold at FF, so an offset inside the lane would only
+trade one for the other. A lane accumulator adds to its own value every
+cycle, so it launches and captures at the same registers and any offset
+cancels.
+
+The ``rclk`` and ``wclk`` pins of the nine macros are written at -30 ps
+against the mean register arrival, because the macro model asks about 50 ps of
+hold at each of its inputs, which at zero offset would take several hold
+buffers a pin. An offset made of buffer delay shrinks to about 55% at FF.
+Within 15 ps of -30 ps at both corners means -27.3 to -45 ps at SS, and the
+tree aims at about -36 ps at SS, about -20 ps at FF. Hold buffers at the macro
+inputs are budgeted for the smaller FF offset.
 
 Before the tree exists, the layout stages give each scheduled pin its written
 offset as ideal clock latency, so that placement and its repair time the
