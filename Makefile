@@ -144,14 +144,22 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py flow/settings/platform.tcl
 
 # Clock report of the routed design, one corner a run
 CLOCK_REPORT_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_REPORT_SCHEDULE ?= constraints/skew_schedule.tcl
 
 clock-report: $(FINAL_DEF)
 	@for corner in slow fast; do \
-	    START_DB=$(CLOCK_REPORT_DB) CORNERS=$$corner $(LAYOUT) scripts/clock_report.tcl \
+	    START_DB=$(CLOCK_REPORT_DB) SKEW_SCHEDULE=$(CLOCK_REPORT_SCHEDULE) CORNERS=$$corner $(LAYOUT) scripts/clock_report.tcl \
 	        > $(FLOW_DIR)/clock_report_$$corner.log 2>&1; status=$$?; \
 	    awk '/^Figure at/ { table = 1 } table || /^clock report:/' $(FLOW_DIR)/clock_report_$$corner.log; \
 	    [ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
+
+# Excerpt of the last clock report for the run records
+clock-report-excerpt:
+	@python3 scripts/clock_report_rst.py $(FLOW_DIR)/reports/clock_report_slow.tsv \
+	    $(FLOW_DIR)/reports/clock_report_fast.tsv $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") -o runs/clock_report.rst
+
+.PHONY: clock-report-excerpt
 
 # Worst slack of the coefficient and accumulator loops and the macro paths, one corner a run
 SKEW_LOOPS_DB ?= $(FLOW_DIR)/final.odb

@@ -3,7 +3,6 @@
 source flow/load.tcl
 source flow/settings/cts.tcl
 source flow/clock_arrivals.tcl
-source constraints/skew_schedule.tcl
 
 # Targets of the block
 set insertion_limit 350.0
@@ -28,6 +27,12 @@ foreach sdc $sdc_files {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Read the written offsets after the constraints, which source the committed schedule again. SKEW_SCHEDULE
+# names another schedule, so that a wrong written offset can be shown to fail.
+set schedule_file [expr {[info exists ::env(SKEW_SCHEDULE)] ? $::env(SKEW_SCHEDULE) : "constraints/skew_schedule.tcl"}]
+source $schedule_file
+puts "clock report: written offsets from $schedule_file"
 
 set rows {}
 set failures 0
@@ -57,21 +62,27 @@ foreach clock {core_clk fe_clk cfg_clk} {
         row "core_clk insertion delay, mean (ps)" [format %.1f $mean] "" 1
     }
     set skew [expr {$most - $least}]
-    row "$clock skew, [llength $pins] registers (ps)" [format %.1f $skew] $skew_limit [expr {$skew <= $skew_limit}]
+    set label [expr {$clock eq "core_clk" ? "core_clk skew outside scheduled groups" : "$clock skew"}]
+    row "$label, [llength $pins] registers (ps)" [format %.1f $skew] $skew_limit [expr {$skew <= $skew_limit}]
 }
 
-# Realized offset of each scheduled group against the mean register arrival
+# Realized offset of each scheduled group and each of its pins against the mean register arrival
+set pin_rows {}
 dict for {group entry} $skew_schedule {
     set written [dict get $entry offset_ps]
-    set offsets [lmap name [dict get $entry pins] {
-        expr {[pin_arrival [get_pins $name] core_clk $scene] - [dict get $means core_clk]}
-    }]
+    set window "$written +/- $offset_window"
+    set offsets {}
+    foreach name [dict get $entry pins] {
+        set offset [expr {[pin_arrival [get_pins $name] core_clk $scene] - [dict get $means core_clk]}]
+        set passed [expr {abs($offset - $written) <= $offset_window && abs($offset) <= $offset_bound}]
+        lappend pin_rows [list "$name offset (ps)" [format %.1f $offset] $window $passed]
+        lappend offsets $offset
+    }
     set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     set least [tcl::mathfunc::min {*}$offsets]
     set most [tcl::mathfunc::max {*}$offsets]
-    set passed [expr {$least >= $written - $offset_window && $most <= $written + $offset_window
-                      && $least >= -$offset_bound && $most <= $offset_bound}]
-    row "$group offset, mean of [llength $offsets] pins (ps)" [format %.1f $mean] "$written +/- $offset_window" $passed
+    row "$group offset, mean of [llength $offsets] pins (ps)" [format %.1f $mean] $window \
+        [expr {abs($mean - $written) <= $offset_window}]
     row "$group offset, pins from .. to (ps)" [format "%.1f .. %.1f" $least $most] "" 1
 }
 
@@ -80,6 +91,7 @@ set hold_slack [sta::worst_slack -min]
 row "hold WNS (ps)" [format %.1f $hold_slack] ">= 0" [expr {$hold_slack >= 0}]
 set cell_area 0.0
 set hold_area 0.0
+set hold_buffers 0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -90,6 +102,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
+        incr hold_buffers
     }
     incr cells
     if {[string match *_SL $name]} {
@@ -97,8 +110,11 @@ foreach inst [$block getInsts] {
     }
 }
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
-row "hold buffers, share of standard-cell area (%)" [format "%.2f (%.1f of %.1f um2)" $hold_share $hold_area $cell_area] \
-    "< $hold_buffer_limit_pct" [expr {$hold_share < $hold_buffer_limit_pct}]
+row "hold buffers" $hold_buffers "" 1
+row "hold buffer area (um2)" [format %.1f $hold_area] "" 1
+row "standard-cell area (um2)" [format %.1f $cell_area] "" 1
+row "hold buffers, share of standard-cell area (%)" [format %.2f $hold_share] "< $hold_buffer_limit_pct" \
+    [expr {$hold_share < $hold_buffer_limit_pct}]
 set slvt_share [expr {100.0 * $slvt / $cells}]
 row "SLVT instances, share (%)" [format "%.1f (%d of %d)" $slvt_share $slvt $cells] "<= $slvt_limit_pct" \
     [expr {$slvt_share <= $slvt_limit_pct}]
@@ -124,14 +140,29 @@ foreach inst [$block getInsts] {
 set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $keepout_area}]
 row "utilization of the core less the keep-out (%)" [format %.1f [expr {100 * $used / $free_area}]] "" 1
 
+# Each pin's row after the figures of the block
+foreach pin_row $pin_rows {
+    row {*}$pin_row
+}
+
+# Write the figures for the run records
+set report [file join $flow_dir reports clock_report_$corner.tsv]
+set out [open $report w]
+puts $out [join {figure value limit result} \t]
+foreach line $rows {
+    puts $out [join $line \t]
+}
+close $out
+puts "clock report: $report written"
+
 # Print the table
-set widths {48 28 14 6}
+set widths {60 20 14 6}
 set rule [join [lmap width $widths { string repeat - $width }] "  "]
 puts ""
-puts [format "%-48s  %-28s  %-14s  %-6s" "Figure at [dict get $corner_tags $corner]" Value Limit Result]
+puts [format "%-60s  %-20s  %-14s  %-6s" "Figure at [dict get $corner_tags $corner]" Value Limit Result]
 puts $rule
 foreach line $rows {
-    puts [format "%-48s  %-28s  %-14s  %-6s" {*}$line]
+    puts [format "%-60s  %-20s  %-14s  %-6s" {*}$line]
 }
 puts $rule
 if {$failures} {
