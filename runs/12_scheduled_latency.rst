@@ -31,7 +31,7 @@ Result
 Both layouts were built by ``make final THREADS=4`` from the same netlist, the first from the commit
 of run 11, whose sign-off figures it gave again. The placed figures come from ``make skew-loops
 SKEW_LOOPS_DB=build/flow/place.odb``, which times a design without a tree as placement does
-(placement wire estimates, ideal clocks), one corner a session. The placed design before the change
+(placement wire estimates, ideal clocks), one corner a run. The placed design before the change
 was timed without ``scheduled_latency.sdc`` in ``SDC_FILES``. The routed figures come from
 ``signoff run signoff/mammoth_dfe.toml --only slack`` and ``make clock-report``.
 
@@ -62,11 +62,9 @@ Setup at sign-off is 3.2 ps worse. The worst path is now
 touches no macro. Timing-driven placement weighted its nets differently once the macro write paths
 lost their 30 ps of ideal slack, and the placed update-adder slack at SS fell from 137.9 to 43.6 ps.
 
-The ECO stage left two cut spacing markers on V4 beside ``u_fb_coef1``, and sign-off's routing check
-fails on them::
+The ECO stage's router left two cut spacing markers on V4 beside ``u_fb_coef1``, where more nets
+than tracks cross (``tools/log_excerpts.rst``), and sign-off's routing check fails on them::
 
-    Violations left: 2 Cut Spacing on V4.
-      1 at ( 46.37 14.76 ) - ( 46.39 14.78 ): more nets than tracks
     fail rules/Lef58CutSpacingTable/V4: 2 in .../routing/violations.txt: _08031_ at 46.380 14.772 um,
       _08111_ at 46.380 20.532 um
 
