@@ -26,13 +26,14 @@ module register_port_tb;
   logic [31:0]      reg_wdata = '0;
   logic             reg_ack;
   logic [31:0]      reg_rdata;
-  logic [3:0][2:0]  ctrl;
+  logic [3:0][3:0]  ctrl;
   logic [3:0][15:0] step;
   logic [3:0][31:0] lock_thresholds;
   logic [3:0]       status_framed = 4'b0101;
   logic [3:0]       status_locked = 4'b0011;
   logic [3:0]       status_adapting = 4'b0000;
   logic [3:0][15:0] status_metric = {16'hfedc, 16'h0123, 16'h8000, 16'h7fff};
+  logic [3:0]       status_format = 4'b0110;
   logic             mem_req;
   logic             mem_write;
   logic [15:0]      mem_addr;
@@ -78,6 +79,7 @@ module register_port_tb;
     .status_locked   (status_locked),
     .status_adapting (status_adapting),
     .status_metric   (status_metric),
+    .status_format   (status_format),
     .mem_req         (mem_req),
     .mem_write       (mem_write),
     .mem_addr        (mem_addr),
@@ -97,14 +99,14 @@ module register_port_tb;
   endtask
 
   // Reference register file
-  logic [2:0]  ctrl_model [4];
+  logic [3:0]  ctrl_model [4];
   logic [15:0] step_model [4];
   logic [31:0] lock_model [4];
   bit          rejected_model [4];
 
   function automatic void reset_model();
     for (int c = 0; c < 4; c++) begin
-      ctrl_model[c] = 3'h6;
+      ctrl_model[c] = 4'h6;
       step_model[c] = 16'h1010;
       lock_model[c] = 32'h0600_0400;
       rejected_model[c] = 0;
@@ -260,8 +262,8 @@ module register_port_tb;
         2'd0: return 32'(ctrl_model[c]);
         2'd1: return 32'(step_model[c]);
         2'd2: return lock_model[c];
-        default: return {status_metric[c], 12'h000, rejected_model[c], status_adapting[c], status_locked[c],
-                         status_framed[c]};
+        default: return {status_metric[c], 11'h000, status_format[c], rejected_model[c], status_adapting[c],
+                         status_locked[c], status_framed[c]};
       endcase
     end
     if (in_ff_window(index)) begin
@@ -278,7 +280,7 @@ module register_port_tb;
     c = int'(index[3:2]);
     if (index[15:4] == 12'h001) begin
       case (index[1:0])
-        2'd0: ctrl_model[c] = data[2:0];
+        2'd0: ctrl_model[c] = data[3:0];
         2'd1: step_model[c] = data[15:0];
         2'd2: lock_model[c] = data;
         default: ;
