@@ -10,7 +10,7 @@ seed=${1:-1}
 build=build/unit_trellis
 
 # Write the vectors from the model
-python3 tests/unit/trellis_vectors.py --seed "$seed" --out tests/cases/unit_trellis
+python3 tests/unit/trellis_vectors.py --seed "$seed" --out tests/cases/unit_trellis --field-check
 
 # Collect the sources
 memory_files=${MEMORY_FILES:-"rtl/sram_64x64.sv rtl/sram_128x64.sv rtl/clock_gate.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv tests/unit/ICGx2_ASAP7_75t_L.sv"}

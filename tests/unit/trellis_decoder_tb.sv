@@ -4,7 +4,7 @@ module trellis_decoder_tb;
 
   localparam int LATENCY = 5;
   localparam int MAX_STEPS = 1 << 16;
-  localparam string CASE = "tests/cases/unit_trellis/";
+  string case_dir = "tests/cases/unit_trellis/";
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -13,6 +13,8 @@ module trellis_decoder_tb;
   logic        step_valid;
   logic [1:0]  step_chan;
   logic [3:0]  step_phase;
+  logic [3:0]  step_order;
+  logic        step_crossing;
   logic [10:0] step_symbol;
   logic        step_fresh;
   logic        step_emit;
@@ -45,7 +47,7 @@ module trellis_decoder_tb;
   logic [63:0] trellis_surv_wdata;
   logic [63:0] trellis_surv_wmask;
 
-  logic [39:0] steps [MAX_STEPS];
+  logic [47:0] steps [MAX_STEPS];
   logic [23:0] expected [MAX_STEPS];
   logic [31:0] count [1];
 
@@ -66,6 +68,8 @@ module trellis_decoder_tb;
     .step_valid(step_valid),
     .step_chan(step_chan),
     .step_phase(step_phase),
+    .step_order(step_order),
+    .step_crossing(step_crossing),
     .step_symbol(step_symbol),
     .step_fresh(step_fresh),
     .step_emit(step_emit),
@@ -146,7 +150,7 @@ module trellis_decoder_tb;
 
   // Drive the steps, with random payload between them
   initial begin
-    logic [39:0] word;
+    logic [47:0] word;
     int gap;
 
     issue_cycle = -100;
@@ -157,12 +161,13 @@ module trellis_decoder_tb;
     early_seen = 0;
     final_seen = 0;
     step_valid = 1'b0;
-    $readmemh({CASE, "count.mem"}, count);
-    $readmemh({CASE, "steps.mem"}, steps);
-    $readmemh({CASE, "expect.mem"}, expected);
+    void'($value$plusargs("case=%s", case_dir));
+    $readmemh({case_dir, "count.mem"}, count);
+    $readmemh({case_dir, "steps.mem"}, steps);
+    $readmemh({case_dir, "expect.mem"}, expected);
     step_count = int'(count[0]);
     if (step_count <= 0 || step_count > MAX_STEPS) begin
-      $display("BENCH FAIL no steps in %s", CASE);
+      $display("BENCH FAIL no steps in %s", case_dir);
       $finish;
     end
     $display("trellis_decoder_tb: %0d steps", step_count);
@@ -173,19 +178,19 @@ module trellis_decoder_tb;
 
     for (issued = 0; issued < step_count; issued++) begin
       word = steps[issued];
-      gap = int'(word[39:33]);
+      gap = int'(word[44:38]);
       while (cycle - issue_cycle < longint'(gap)) begin
         step_valid = 1'b0;
-        {step_chan, step_phase, step_symbol} = 17'($urandom);
+        {step_chan, step_phase, step_order, step_crossing, step_symbol} = 22'($urandom);
         {step_fresh, step_emit, step_seg_mark, step_field_mark, step_y} = 16'($urandom);
         @(negedge clk);
       end
       step_valid = 1'b1;
-      {step_chan, step_phase, step_symbol} = word[32:16];
+      {step_chan, step_phase, step_order, step_crossing, step_symbol} = word[37:16];
       {step_fresh, step_emit, step_seg_mark, step_field_mark, step_y} = word[15:0];
       issue_cycle = cycle;
       issue_index = issued;
-      issue_chan = word[32:31];
+      issue_chan = word[37:36];
       @(negedge clk);
       if (issued % 2000 == 1999) begin
         $display("trellis_decoder_tb: %0d steps issued, %0d errors", issued + 1, errors);
