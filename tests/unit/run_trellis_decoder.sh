@@ -1,5 +1,5 @@
 #!/bin/sh
-# Trellis decoder unit test against the reference model
+# Trellis decoder unit test against the reference model, and the channel context that steps it
 #
 # Usage: tests/unit/run_trellis_decoder.sh [SEED]
 # MEMORY_FILES replaces the memory wrappers and macro models in the build.
@@ -8,6 +8,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 seed=${1:-1}
 build=build/unit_trellis
+context_build=build/unit_context
 
 # Write the vectors from the model
 python3 tests/unit/trellis_vectors.py --seed "$seed" --out tests/cases/unit_trellis --field-check
@@ -21,9 +22,9 @@ for file in $memory_files; do
     fi
 done
 
-# Build the testbench
-echo "run_trellis_decoder: building in $build"
-mkdir -p "$build"
+# Build the testbenches
+echo "run_trellis_decoder: building in $build and $context_build"
+mkdir -p "$build" "$context_build"
 verilator --binary --timing --assert --timescale 1ns/1ps --x-assign unique --x-initial unique \
     -Wno-fatal -Wno-lint -Wno-style \
     --top-module trellis_decoder_tb --Mdir "$build" --build-jobs 2 \
@@ -32,13 +33,33 @@ verilator --binary --timing --assert --timescale 1ns/1ps --x-assign unique --x-i
     tail -n 30 "$build/build.log" >&2
     exit 1
 }
+verilator --binary --timing --assert --timescale 1ns/1ps --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style \
+    --top-module channel_context_tb --Mdir "$context_build" --build-jobs 2 \
+    rtl/channel_context.sv rtl/pass_control.sv tests/unit/channel_context_tb.sv > "$context_build/build.log" 2>&1 || {
+    tail -n 30 "$context_build/build.log" >&2
+    exit 1
+}
 
-# Run it and require the pass line
-echo "run_trellis_decoder: running"
+# Run each and require the pass line
+failed=0
+echo "run_trellis_decoder: running the decoder"
 "$build/Vtrellis_decoder_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +period_ns=0.8888 > "$build/run.log" 2>&1 || true
 cat "$build/run.log"
 if ! grep -q '^BENCH PASS$' "$build/run.log" || grep -q 'BENCH FAIL\|Assertion failed\|%Error' "$build/run.log"; then
-    echo "run_trellis_decoder: FAILED" >&2
+    echo "run_trellis_decoder: decoder FAILED" >&2
+    failed=1
+fi
+
+echo "run_trellis_decoder: running the channel context over a field and a quarter"
+"$context_build/Vchannel_context_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$context_build/run.log" 2>&1 || true
+cat "$context_build/run.log"
+if ! grep -q '^BENCH PASS$' "$context_build/run.log" || grep -q 'BENCH FAIL\|Assertion failed\|%Error' "$context_build/run.log"; then
+    echo "run_trellis_decoder: channel context FAILED" >&2
+    failed=1
+fi
+
+if [ "$failed" -ne 0 ]; then
     exit 1
 fi
 echo "run_trellis_decoder: passed"
