@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
-from model.equalizer import MAIN_TAP, ChannelEqualizer, FF_TAPS, LANE_TAPS  # noqa: E402
+from model.equalizer import MAIN_TAP, OUTPUT_DELAY, ChannelEqualizer, FF_TAPS, LANE_TAPS  # noqa: E402
 from model.streams import Link  # noqa: E402
 
 CHANNELS = 4
@@ -23,6 +23,15 @@ FLUSH_POINT = 7
 FLUSH = 8
 RESET_POINT = 9
 CORE_RESET = 10
+
+# CTRL.format of the reference segment, which the links send
+REFERENCE_FORMAT = 0x8
+CTRL_RESET = 0x6
+
+# Output lag of the block. A model that still lags by 180 gives the same symbols in the reference
+# segment, and the block leaves out the last few of each framed run.
+BLOCK_OUTPUT_DELAY = 188
+RUN_END_DROP = BLOCK_OUTPUT_DELAY - OUTPUT_DELAY
 
 MILD = [
     {-4: 0.06, 6: 0.12, 41: -0.08, 300: 0.06},
@@ -133,6 +142,12 @@ def apply(channel, kind, value):
         channel.core_reset()
 
 
+def end_run(outputs, run_start):
+    """Leave out the outputs that the block's longer lag keeps at the end of a framed run."""
+    if RUN_END_DROP and len(outputs) > run_start:
+        del outputs[-RUN_END_DROP:]
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         for line in lines:
@@ -141,6 +156,13 @@ def write_lines(path, lines):
 
 def run_case(name, lanes, links, events, post, folder):
     os.makedirs(folder, exist_ok=True)
+
+    # Select the reference segment from the first pass, in every CTRL write and again after a core reset
+    events = [(CTRL, chan, 0, CTRL_RESET) for chan in range(CHANNELS)] + events
+    if post is not None and post[0] == "core":
+        post = (post[0], post[1], [(CTRL, chan, 0, CTRL_RESET) for chan in range(CHANNELS)] + post[2])
+    events = [(kind, chan, at, value | REFERENCE_FORMAT if kind == CTRL else value)
+              for kind, chan, at, value in events]
 
     # Join the streams around the reset, with the events that the bench needs
     streams = {chan: list(pairs_of(links[chan].build().words())) if chan in links else []
@@ -152,6 +174,8 @@ def run_case(name, lanes, links, events, post, folder):
             events.append((point, chan, len(streams[chan]), 0))
         events.append((FLUSH if kind == "fe" else CORE_RESET, 0, 0, 0))
         for kind_, chan, at, value in post_events:
+            if kind_ == CTRL:
+                value |= REFERENCE_FORMAT
             events.append((kind_, chan, len(streams[chan]) + at, value))
         for chan in range(CHANNELS):
             if chan in post_links:
@@ -165,10 +189,14 @@ def run_case(name, lanes, links, events, post, folder):
         mine = [event for event in events if event[1] == chan]
         passes = []
         outputs = []
+        run_start = 0
         trace = []
         for index, (field_mark, seg_mark, a_sample, b_sample) in enumerate(pairs):
             for kind, _, at, value in mine:
                 if at == index:
+                    if kind in (FLUSH_POINT, RESET_POINT):
+                        end_run(outputs, run_start)
+                        run_start = len(outputs)
                     apply(channel, kind, value)
             record = channel.run_pass(a_sample, b_sample, field_mark)
             passes.append(f"{record.y & 0xFFF:03x}{record.decision & 0xF:x}")
@@ -178,6 +206,7 @@ def run_case(name, lanes, links, events, post, folder):
                          f"decision={record.decision} mode={record.mode} error={record.error} "
                          f"metric={record.metric} locked={int(record.locked)} early={record.early} "
                          f"es_ff={channel.es_ff} es_fb={channel.es_fb}")
+        end_run(outputs, run_start)
         for kind, _, at, value in mine:
             if at >= len(pairs):
                 apply(channel, kind, value)

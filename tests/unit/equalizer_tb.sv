@@ -51,13 +51,14 @@ module equalizer_tb #(
     logic             pair_pop;
     logic [1:0]       pair_pop_chan;
     logic             flush = 1'b0;
-    logic [3:0][2:0]  ctrl;
+    logic [3:0][3:0]  ctrl;
     logic [3:0][15:0] step;
     logic [3:0][31:0] lock_thresholds;
     logic [3:0]       status_framed;
     logic [3:0]       status_locked;
     logic [3:0]       status_adapting;
     logic [3:0][15:0] status_metric;
+    logic [3:0]       status_format;
     logic             mem_req = 1'b0;
     logic             mem_write = 1'b0;
     logic [15:0]      mem_addr = '0;
@@ -70,6 +71,8 @@ module equalizer_tb #(
     logic        step_valid;
     logic [1:0]  step_chan;
     logic [3:0]  step_phase;
+    logic [3:0]  step_order;
+    logic        step_crossing;
     logic [10:0] step_symbol;
     logic        step_fresh;
     logic        step_emit;
@@ -145,6 +148,7 @@ module equalizer_tb #(
         .status_locked(status_locked),
         .status_adapting(status_adapting),
         .status_metric(status_metric),
+        .status_format(status_format),
         .mem_req(mem_req),
         .mem_write(mem_write),
         .mem_addr(mem_addr),
@@ -156,6 +160,8 @@ module equalizer_tb #(
         .step_valid(step_valid),
         .step_chan(step_chan),
         .step_phase(step_phase),
+        .step_order(step_order),
+        .step_crossing(step_crossing),
         .step_symbol(step_symbol),
         .step_fresh(step_fresh),
         .step_emit(step_emit),
@@ -237,6 +243,8 @@ module equalizer_tb #(
         .step_valid(step_valid),
         .step_chan(step_chan),
         .step_phase(step_phase),
+        .step_order(step_order),
+        .step_crossing(step_crossing),
         .step_symbol(step_symbol),
         .step_fresh(step_fresh),
         .step_emit(step_emit),
@@ -459,7 +467,7 @@ module equalizer_tb #(
         end
         for (int k = 0; k < 4; k++) begin
             limit[k] = next_limit(k, 0);
-            ctrl[k] = 3'h6;
+            ctrl[k] = 4'h6;
             step[k] = 16'h1010;
             lock_thresholds[k] = 32'h0600_0400;
         end
@@ -487,7 +495,7 @@ module equalizer_tb #(
                 end
             end
             case (kind)
-                EVENT_CTRL: ctrl[c] = value[2:0];
+                EVENT_CTRL: ctrl[c] = value[3:0];
                 EVENT_STEP: step[c] = value[15:0];
                 EVENT_LOCK: lock_thresholds[c] = value;
                 EVENT_WAIT_FROZEN: begin
@@ -508,7 +516,7 @@ module equalizer_tb #(
                     rst <= 1'b1;
                     repeat (8) @(posedge clk);
                     for (int k = 0; k < 4; k++) begin
-                        ctrl[k] = 3'h6;
+                        ctrl[k] = 4'h6;
                         step[k] = 16'h1010;
                         lock_thresholds[k] = 32'h0600_0400;
                     end
@@ -582,6 +590,10 @@ module equalizer_tb #(
             if ({status_metric[k], status_locked[k], status_framed[k]} !== status[k][17:0]) begin
                 $display("BENCH FAIL channel %0d status metric %0d locked %0d framed %0d, model %h", k,
                          status_metric[k], status_locked[k], status_framed[k], status[k]);
+                errors++;
+            end
+            if (status_framed[k] && !status_format[k]) begin
+                $display("BENCH FAIL channel %0d framed in the broadcast format, the links send the reference one", k);
                 errors++;
             end
         end
