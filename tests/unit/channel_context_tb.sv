@@ -28,12 +28,14 @@ module channel_context_tb;
   logic       settle;
   logic [3:0] status_framed;
   logic [3:0] status_format;
+  logic [3:0] status_slip;
 
   logic        step_valid;
   logic [1:0]  step_chan;
   logic [3:0]  step_phase;
   logic [3:0]  step_order;
   logic        step_crossing;
+  logic        step_format;
   logic [10:0] step_symbol;
   logic        step_fresh;
   logic        step_emit;
@@ -89,11 +91,13 @@ module channel_context_tb;
     .status_locked(),
     .status_metric(),
     .status_format(status_format),
+    .status_slip(status_slip),
     .step_valid(step_valid),
     .step_chan(step_chan),
     .step_phase(step_phase),
     .step_order(step_order),
     .step_crossing(step_crossing),
+    .step_format(step_format),
     .step_symbol(step_symbol),
     .step_fresh(step_fresh),
     .step_emit(step_emit),
@@ -137,6 +141,9 @@ module channel_context_tb;
   // Receiver state that the specification gives, for symbol s = n - 24 of the pass
   bit framed [4];
   int format_in_use [4];
+  int format_pending [4];
+  int format_before [4];
+  int slip_pulses [4];
   int segment [4];
   int segment_symbol [4];
   bit in_first_field [4];
@@ -149,6 +156,7 @@ module channel_context_tb;
     logic [3:0]  phase;
     logic [3:0]  order;
     logic        crossing;
+    logic        format;
     logic [10:0] symbol;
     logic        fresh;
     logic        emit;
@@ -199,21 +207,36 @@ module channel_context_tb;
     end
     mark = (tx_segment[c] == 0) && (tx_symbol[c] == 0);
 
+    // A framed channel's mark must fall 24 symbols before a segment end, or it slips
     if (mark) begin
-      if (!framed[c] || int'(ctrl[c][3]) != format_in_use[c]) begin
-        if (framed[c]) begin
+      int advanced_segment;
+      int advanced_symbol;
+      bit slip;
+      advanced_segment = segment[c];
+      advanced_symbol = segment_symbol[c];
+      advance(format_in_use[c], advanced_segment, advanced_symbol);
+      slip = framed[c] && !(advanced_segment != 0
+          && advanced_symbol == segment_length(format_in_use[c]) - CURSOR_DELAY);
+      if (!framed[c] || slip) begin
+        if (slip) begin
           reframes[c]++;
         end
         format_in_use[c] = int'(ctrl[c][3]);
+        format_before[c] = format_in_use[c];
         stepped[c] = '0;
         in_first_field[c] = 0;
         emitting[c] = 0;
       end
+      format_pending[c] = int'(ctrl[c][3]);
       framed[c] = 1;
       segment[c] = FIELD_SEGMENTS - 1;
       segment_symbol[c] = segment_length(format_in_use[c]) - CURSOR_DELAY;
     end else begin
       advance(format_in_use[c], segment[c], segment_symbol[c]);
+      if (framed[c] && segment[c] == 0 && segment_symbol[c] == 0) begin
+        format_before[c] = format_in_use[c];
+        format_in_use[c] = format_pending[c];
+      end
     end
 
     if (framed[c] && segment[c] == 0 && segment_symbol[c] == 0) begin
@@ -233,7 +256,8 @@ module channel_context_tb;
       item.chan = 2'(c);
       item.phase = 4'(phase);
       item.order = 4'(q % 12);
-      item.crossing = (format_in_use[c] == BROADCAST) && (i < CROSSING_END);
+      item.crossing = ((g == 0 ? format_before[c] : format_in_use[c]) == BROADCAST) && (i < CROSSING_END);
+      item.format = 1'(format_in_use[c]);
       item.symbol = 11'(2024 + passes[c]);
       item.fresh = !stepped[c][phase];
       item.emit = emitting[c];
@@ -260,17 +284,26 @@ module channel_context_tb;
   always @(posedge clk) begin
     if (!rst && step_valid) begin
       step_t got;
-      got = {step_chan, step_phase, step_order, step_crossing, step_symbol, step_fresh, step_emit,
-             step_seg_mark, step_field_mark};
+      got = {step_chan, step_phase, step_order, step_crossing, step_format, step_symbol, step_fresh,
+             step_emit, step_seg_mark, step_field_mark};
       if (expected.size() == 0) begin
         fail($sformatf("unexpected step %h", got));
       end else begin
         if (got !== expected[0]) begin
-          fail($sformatf("step %0d: {chan, phase, order, crossing, symbol, fresh, emit, marks} %h, expected %h",
+          fail($sformatf("step %0d: {chan, phase, order, crossing, format, symbol, fresh, emit, marks} %h, expected %h",
                          checked, got, expected[0]));
         end
         void'(expected.pop_front());
         checked++;
+      end
+    end
+  end
+
+  // Count the slips that the context reports
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int c = 0; c < 4; c++) begin
+        slip_pulses[c] += int'(status_slip[c]);
       end
     end
   end
@@ -290,6 +323,7 @@ module channel_context_tb;
       bypasses[c] = 0;
       field_marks[c] = 0;
       reframes[c] = 0;
+      slip_pulses[c] = 0;
       for (int k = 0; k < 3; k++) begin
         phase_seen[c][k] = 0;
       end
@@ -297,8 +331,8 @@ module channel_context_tb;
       tx_symbol[c] = 100 + 200 * c;
     end
 
-    // Channel 0 broadcast, 1 reference, 2 broadcast then reference, 3 reference with a
-    // format write that is taken back before the next mark
+    // Channel 0 broadcast with a field that restarts mid-segment, 1 reference, 2 broadcast then
+    // reference, 3 reference with a format write that is taken back before the next mark
     tx_format = '{BROADCAST, REFERENCE, BROADCAST, REFERENCE};
     tx_next_format = tx_format;
     ctrl[0] = 4'h6;
@@ -323,6 +357,11 @@ module channel_context_tb;
       if (n == FIELD_SEGMENTS * 430) begin
         ctrl[3] = 4'hE;
         $display("channel_context_tb: pass %0d, CTRL.format of channel 3 taken back", n);
+      end
+      if (n == FIELD_SEGMENTS * 600 + 417) begin
+        tx_segment[0] = 0;
+        tx_symbol[0] = 0;
+        $display("channel_context_tb: pass %0d, channel 0 field restarted mid-segment", n);
       end
       for (int c = 0; c < 4; c++) begin
         if (status_format[c] !== 1'(format_in_use[c]) || status_framed[c] !== framed[c]) begin
@@ -349,14 +388,20 @@ module channel_context_tb;
     for (int c = 0; c < 4; c++) begin
       $display("channel_context_tb: channel %0d, %0d outputs, %0d crossing, %0d bypassed, %0d field marks,",
                c, emitted[c], crossings[c], bypasses[c], field_marks[c]);
-      $display("channel_context_tb:   %0d reframed, segment orders seen %0d %0d %0d, format %0d",
+      $display("channel_context_tb:   %0d slipped, segment orders seen %0d %0d %0d, format %0d",
                reframes[c], phase_seen[c][0], phase_seen[c][1], phase_seen[c][2], format_in_use[c]);
     end
     if (expected.size() != 0) begin
       fail($sformatf("%0d steps never requested", expected.size()));
     end
-    if (reframes[2] != 1 || reframes[3] != 0 || field_marks[0] < 2 || field_marks[1] < 2) begin
-      fail("the run missed a reframe or a field sync");
+    for (int c = 0; c < 4; c++) begin
+      if (slip_pulses[c] != reframes[c]) begin
+        fail($sformatf("channel %0d reported %0d slips, expected %0d", c, slip_pulses[c], reframes[c]));
+      end
+    end
+    if (reframes[0] != 1 || reframes[2] != 0 || reframes[3] != 0 || field_marks[0] < 2 || field_marks[1] < 2
+        || format_in_use[2] != REFERENCE) begin
+      fail("the run missed a slip, a format change or a field sync");
     end
     $display("channel_context_tb: %0d passes, %0d steps checked", total, checked);
     if (errors == 0) begin

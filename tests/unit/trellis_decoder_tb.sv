@@ -70,6 +70,7 @@ module trellis_decoder_tb;
     .step_phase(step_phase),
     .step_order(step_order),
     .step_crossing(step_crossing),
+    .step_format(1'b0),
     .step_symbol(step_symbol),
     .step_fresh(step_fresh),
     .step_emit(step_emit),
