@@ -167,6 +167,10 @@ pictures: $(PLACED) $(FINAL_DEF)
 	    echo "pictures: $(FLOW_DIR)/$$stage.png"; \
 	done
 
+# Deck rule V0.M1.AUX.3 over the whole die, since the sign-off DRC runs on a sample of its windows
+check-v0: $(FINAL_GDS)
+	python3 scripts/check_v0_width.py $(FINAL_GDS)
+
 # Full sign-off: the layout to GDS, the sign-off command, then the project's own checks. Each part
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
@@ -174,7 +178,7 @@ SIGNOFF_JOBS ?= 4
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift four-state-netlist clock-report; do \
+	for check in scan-shift four-state-netlist clock-report check-v0; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -219,4 +223,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check check-v0 pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE

@@ -28,8 +28,6 @@ foreach inst [$block getInsts] {
     dict set routed_cells [$inst getName] 1
 }
 
-set dbu [$block getDbUnitsPerMicron]
-
 # Repair hold on the extracted wires
 remove_fillers
 global_route -start_incremental
@@ -68,32 +66,6 @@ dict for {name net} $changed_nets {
     }
 }
 
-# Take the wires off the nets at each deck marker that the router's own check does not see
-foreach point $eco_reroute_points {
-    lassign $point marker_x marker_y
-    set reach [expr {round($eco_reroute_reach * $dbu)}]
-    set x [expr {round($marker_x * $dbu)}]
-    set y [expr {round($marker_y * $dbu)}]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial]} continue
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        set near 0
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {[catch {$decoder getPoint} point_xy]} continue
-            lassign $point_xy px py
-            if {abs($px - $x) <= $reach && abs($py - $y) <= $reach} {
-                set near 1
-                break
-            }
-        }
-        if {$near} {
-            dict set changed_nets [$net getName] $net
-            odb::dbWire_destroy $wire
-        }
-    }
-}
 puts "eco: [dict size $changed_nets] nets to route again"
 global_route -end_incremental
 

@@ -10,3 +10,4 @@ run,design,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_pct,die
 09,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26632,29887,6530,6.3,57.0,155.2 x 96.9,58.1,0.0,0.4,0,not run,4871.4,09_scan_port_fixes.rst
 10,rtl/files.f FB_LANES=16 with clock gates,signoff,26623,30221,6530,4.5,57.4,155.2 x 96.9,47.5,0.0,8.9,0,1,4930.9,10_hold_eco_and_gate_clones.rst
 11,rtl/files.f FB_LANES=16 with clock gates,signoff,26623,30221,6530,4.5,57.4,155.2 x 96.9,47.5,0.0,8.9,0,0,4930.9,11_signoff.rst
+12,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26623,30233,6530,4.5,57.4,155.2 x 96.9,48.8,0.0,9.0,0,0,4931.8,12_v0_marker_cause.rst

@@ -1,7 +1,10 @@
 # Routing
 
-# Layers: M1 carries pin access only
-set route_bottom_layer M1
+# Layers. Detailed routing starts at M2, so that M1 holds only the cells' pins and the vias onto them.
+# With M1 as a routing layer the router joined two M2 tracks through the horizontal M1 stub of a pin
+# (A1 of AO21x1, A2 of AOI21x1) with an M1 bar across the cell's V0, which breaks the deck's
+# V0.M1.AUX.3 and which its own check cannot see, since the LEF has no V0.
+set route_bottom_layer M2
 set route_top_layer M7
 
 # Share of each layer's tracks held back from the global router, for the detailed router's access
