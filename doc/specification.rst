@@ -432,16 +432,20 @@ synthesized count to 26,623 cells and the routed count to 30,221 (run 10).
 Floorplan
 ---------
 
-The floorplan script derives the outline from the synthesized area. Cells
+The outline was derived from the synthesized area before RTL freeze. Cells
 (4,568 um2 at synthesis, counted as scan flops) and macros (eight
 8.36 x 33.6 um and one 8.36 x 28.0 um, 2,481 um2) fill 54% of the core less
-the keep-out, 13,054 um2, in a 1.6:1 die. That gives a die of
-155.2 x 96.9 um. Placement, the clock trees and hold repair add buffers and
-resize cells, which brings the utilization to 57.4% after routing (run 10).
+the keep-out, 13,054 um2, in a 1.6:1 die. That gave a die of
+155.196 x 96.930 um, which is now fixed. The floorplan script takes the die,
+the core margins (1.08 um east and west, 2.16 um south and north) and the
+keep-out from ``flow/settings/floorplan.tcl``, and it reports the utilization
+that the netlist gives. Placement, the clock trees and hold repair add buffers
+and resize cells, which brings the utilization to 57.4% after routing
+(run 10).
 
-The PLL keep-out covers 8% of the die, 41.4 x 29.2 um, centred on the south
-edge. It is a hard placement blockage and a routing blockage on M1 to M7, and
-the power grid avoids it.
+The PLL keep-out covers 8% of the die, 41.364 x 29.160 um, centred on the
+south edge. It is a hard placement blockage and a routing blockage on M1 to
+M7, and the power grid avoids it.
 
 The macros stand upright in four columns of two, in R0 or MY only, so that the
 M4 pins on one long edge face their lanes. The lower macro of each column

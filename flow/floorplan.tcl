@@ -41,52 +41,23 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
-puts [format "floorplan: cells %.1f um2 (scan flops counted), macros %.1f um2, needed core %.1f um2" \
-    $cell_area $macro_area $needed_area]
 
-# Size the die. For each core height on the height grid, the width makes the core less the keep-out
-# hold the cells and macros at the target utilization, and the height nearest to 1.6:1 is taken.
-proc keepout_size {die_width die_height} {
-    global keepout_share keepout_aspect site_width row_height core_margin_y
-    set area [expr {$keepout_share * $die_width * $die_height}]
-    set width [snap [expr {sqrt($area * $keepout_aspect)}] [expr {2 * $site_width}]]
-    set height [expr {$core_margin_y + [snap [expr {$area / $width - $core_margin_y}] $row_height]}]
-    list $width $height
+# Take the outline from the settings and report the utilization that it gives
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error [format "floorplan: core of %.3f x %.3f um is not whole sites and rows" $core_width $core_height]
 }
-proc core_width_for {core_height} {
-    global needed_area core_margin_x core_margin_y aspect_ratio site_width
-    set die_height [expr {$core_height + 2 * $core_margin_y}]
-    set core_width [expr {$aspect_ratio * $die_height - 2 * $core_margin_x}]
-    for {set step 0} {$step < 20} {incr step} {
-        lassign [keepout_size [expr {$core_width + 2 * $core_margin_x}] $die_height] keepout_width keepout_height
-        set core_width [expr {($needed_area + $keepout_width * ($keepout_height - $core_margin_y)) / $core_height}]
-    }
-    expr {ceil($core_width / $site_width) * $site_width}
-}
-set estimate [expr {sqrt($needed_area / ($aspect_ratio * (1 - $keepout_share)))}]
-set best_error 1e9
-for {set step -40} {$step <= 40} {incr step} {
-    set height [expr {(round($estimate / $core_height_step) + $step) * $core_height_step}]
-    set width [core_width_for $height]
-    set error [expr {abs(($width + 2 * $core_margin_x) / ($height + 2 * $core_margin_y) - $aspect_ratio)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set core_height $height
-        set core_width $width
-    }
-}
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-lassign [keepout_size $die_width $die_height] keepout_width keepout_height
-set free_area [expr {$core_width * $core_height - $keepout_width * ($keepout_height - $core_margin_y)}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_margin_x + $core_width}]
 set core_y1 [expr {$core_margin_y + $core_height}]
+set free_area [expr {$core_width * $core_height - $keepout_width * ($keepout_height - $core_margin_y)}]
+puts [format "floorplan: cells %.1f um2 (scan flops counted), macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um, %.1f%% of the core less the keep-out used" \
     $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
-    [expr {100 * $needed_area * $target_utilization / $free_area}]]
+    [expr {100 * ($cell_area + $macro_area) / $free_area}]]
 
 # Make the die, rows and tracks
 initialize_floorplan -site $site \
@@ -159,8 +130,8 @@ proc register_count {prefixes} {
 set registers [register_count *]
 set west_area [expr {$cell_area * [register_count $input_units] / $registers}]
 set east_area [expr {$cell_area * [register_count $output_units] / $registers}]
-set west_strip [expr {max($strip_min_width, $west_area / ($target_utilization * $core_height))}]
-set east_strip [expr {max($strip_min_width, $east_area / ($target_utilization * $core_height))}]
+set west_strip [expr {max($strip_min_width, $west_area / ($planned_utilization * $core_height))}]
+set east_strip [expr {max($strip_min_width, $east_area / ($planned_utilization * $core_height))}]
 puts [format "floorplan: input stage about %.0f um2 in a %.2f um strip, output stage about %.0f um2 in a %.2f um strip" \
     $west_area $west_strip $east_area $east_strip]
 

@@ -16,8 +16,6 @@ LAYERS = [f"M{level}" for level in range(1, 10)]
 
 # Tolerances of the checks
 UTILIZATION_POINTS = 3.0
-KEEPOUT_POINTS = 1.0
-ASPECT_SHARE = 0.02
 KEEPOUT_PIN_REACH = 15.0
 SCAN_SHARE = 0.95
 FLUSH = 0.001
@@ -182,10 +180,9 @@ def main():
     macro_names = set(settings["macro_names"])
 
     # Outline
-    aspect = die_width / die_height
-    target_aspect = float(value("aspect_ratio"))
-    report.check("outline", abs(aspect / target_aspect - 1) <= ASPECT_SHARE,
-                 f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} against {target_aspect}")
+    planned = (float(value("die_width")), float(value("die_height")))
+    report.check("outline", abs(die_width - planned[0]) <= FLUSH and abs(die_height - planned[1]) <= FLUSH,
+                 f"die {die_width:.3f} x {die_height:.3f} um against {planned[0]:.3f} x {planned[1]:.3f} um")
 
     # Keep-out
     keepouts = [box for kind, soft, box in design["blockages"] if kind == "PLACEMENT" and not soft]
@@ -194,12 +191,14 @@ def main():
         keepout = None
     else:
         keepout = keepouts[0]
-        share = 100 * (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) / (die_width * die_height)
-        target_share = 100 * float(value("keepout_share"))
+        width, height = keepout[2] - keepout[0], keepout[3] - keepout[1]
+        planned = (float(value("keepout_width")), float(value("keepout_height")))
+        share = 100 * width * height / (die_width * die_height)
         centre = (keepout[0] + keepout[2]) / 2 - (die_x0 + die_x1) / 2
-        report.check("keep-out", abs(share - target_share) <= KEEPOUT_POINTS and keepout[1] == die_y0 and abs(centre) < 1.0,
-                     f"{keepout[2] - keepout[0]:.2f} x {keepout[3] - keepout[1]:.2f} um, {share:.1f}% of the die, "
-                     f"{centre:+.2f} um off the centre of the south edge")
+        report.check("keep-out", abs(width - planned[0]) <= FLUSH and abs(height - planned[1]) <= FLUSH
+                     and keepout[1] == die_y0 and abs(centre) < 1.0,
+                     f"{width:.3f} x {height:.3f} um against {planned[0]:.3f} x {planned[1]:.3f} um, "
+                     f"{share:.1f}% of the die, {centre:+.2f} um off the centre of the south edge")
         layers = {kind for kind, soft, box in design["blockages"] if kind != "PLACEMENT" and box[0] <= keepout[0]
                   and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}
         missing = [layer for layer in settings["keepout_layers"] if layer not in layers]
@@ -223,7 +222,7 @@ def main():
         inner = [max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3])]
         core_area -= max(0.0, inner[2] - inner[0]) * max(0.0, inner[3] - inner[1])
     utilization = 100 * used / core_area
-    target = 100 * float(value("target_utilization"))
+    target = 100 * float(value("planned_utilization"))
     report.check("utilization", abs(utilization - target) <= UTILIZATION_POINTS,
                  f"{utilization:.1f}% of the core less the keep-out, target {target:.0f}%")
 

@@ -1,19 +1,21 @@
 # Floorplan
 
-# Outline
-set target_utilization 0.54
-set aspect_ratio 1.6
+# Outline, fixed at RTL freeze. It was sized for 54% of the core less the keep-out in a 1.6:1 die. The
+# edge strips are still sized at that utilization, and the floorplan check holds the placed design
+# within 3 points of it.
+set die_width 155.196
+set die_height 96.930
+set planned_utilization 0.54
 
 # The core's south edge lies at 2.16 um, where the rows (0.27 um) meet the M4 tracks (0.048 um), so
 # that the south macros sit flush with the core edge and their pins on track.
 set core_margin_x 1.08
 set core_margin_y 2.16
-set core_height_step 0.27
 set macro_track_pitch 0.048
 
-# PLL keep-out, centred on the south edge
-set keepout_share 0.08
-set keepout_aspect 1.42
+# PLL keep-out, 8% of the die, centred on the south edge
+set keepout_width 41.364
+set keepout_height 29.160
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 set keepout_route_margin 0.54
 
