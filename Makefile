@@ -166,6 +166,11 @@ pictures: $(PLACED) $(FINAL_DEF)
 	        || { tail -5 $(FLOW_DIR)/picture_$$stage.log; exit 1; }; \
 	    echo "pictures: $(FLOW_DIR)/$$stage.png"; \
 	done
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/units.png PICTURE_VIEW=units PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_units.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/picture_units.log; exit 1; }
+	@grep '^picture:' $(FLOW_DIR)/picture_units.log
+	@echo "pictures: $(FLOW_DIR)/units.png"
 
 # Deck rule V0.M1.AUX.3 over the whole die, since the sign-off DRC runs on a sample of its windows
 check-v0: $(FINAL_GDS)
