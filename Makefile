@@ -191,6 +191,15 @@ pictures: $(PLACED) $(FINAL_DEF)
 	        || { tail -5 $(FLOW_DIR)/picture_$$stage.log; exit 1; }; \
 	    echo "pictures: $(FLOW_DIR)/$$stage.png"; \
 	done
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/units.png PICTURE_VIEW=units PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_units.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/picture_units.log; exit 1; }
+	@grep '^picture:' $(FLOW_DIR)/picture_units.log
+	@echo "pictures: $(FLOW_DIR)/units.png"
+
+# Deck rule V0.M1.AUX.3 over the whole die, since the sign-off DRC runs on a sample of its windows
+check-v0: $(FINAL_GDS)
+	python3 scripts/check_v0_width.py $(FINAL_GDS)
 
 # Full sign-off: the layout to GDS, the sign-off command, then the project's own checks and the
 # hand-off views. Each part runs even when an earlier one fails, and the target fails if any did.
@@ -199,7 +208,7 @@ SIGNOFF_JOBS ?= 4
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift four-state-netlist clock-report handoff; do \
+	for check in scan-shift four-state-netlist clock-report check-v0 handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -244,4 +253,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check check-v0 pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE

@@ -10,7 +10,7 @@
 #
 # Skew may be scheduled in three places: the coefficient read-modify-write loops, the accumulator loops
 # and the register-file clock pins. Only the clock pins have an offset. The worst slack of each place
-# comes from make skew-loops on the routed design of run 12.
+# comes from make skew-loops on the routed design of run 13.
 
 # Coefficient read-modify-write loops: no offset
 #

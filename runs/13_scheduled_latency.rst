@@ -1,4 +1,4 @@
-Run 12: the skew schedule as clock latency before the tree
+Run 13: the skew schedule as clock latency before the tree
 ==========================================================
 
 Up to run 11 only the clock tree stage read ``constraints/skew_schedule.tcl``. Placement and its
@@ -36,7 +36,7 @@ was timed without ``scheduled_latency.sdc`` in ``SDC_FILES``. The routed figures
 ``signoff run signoff/mammoth_dfe.toml --only slack`` and ``make clock-report``.
 
 ========================================== ================ ================
-Figure                                     Run 11           Run 12
+Figure                                     Run 11           Run 13
 ========================================== ================ ================
 Placed, macro read paths, setup SS         +287.8 ps        +314.2 ps
 Placed, macro read paths, hold FF          +170.1 ps        +156.1 ps
