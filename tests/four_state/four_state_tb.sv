@@ -29,6 +29,7 @@ module four_state_tb;
   logic [1:0] dec_symbol;
   logic dec_seg_sync;
   logic dec_field_sync;
+  logic dec_format;
 
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
@@ -61,6 +62,7 @@ module four_state_tb;
     .dec_symbol(dec_symbol),
     .dec_seg_sync(dec_seg_sync),
     .dec_field_sync(dec_field_sync),
+    .dec_format(dec_format),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -141,9 +143,9 @@ module four_state_tb;
     if (core_edges >= 3) begin
       checks++;
       if ($isunknown(dec_valid)) fail("dec_valid is unknown");
-      if (dec_valid === 1'b1 && $isunknown({dec_chan, dec_symbol, dec_seg_sync, dec_field_sync})) begin
-        fail($sformatf("dec_ payload is unknown with dec_valid (%b %b %b %b)", dec_chan, dec_symbol, dec_seg_sync,
-                       dec_field_sync));
+      if (dec_valid === 1'b1 && $isunknown({dec_chan, dec_symbol, dec_seg_sync, dec_field_sync, dec_format})) begin
+        fail($sformatf("dec_ payload is unknown with dec_valid (%b %b %b %b %b)", dec_chan, dec_symbol, dec_seg_sync,
+                       dec_field_sync, dec_format));
       end
     end
   end
