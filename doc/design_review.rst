@@ -100,13 +100,12 @@ First review
 Second review
 -------------
 
-The second review worked cases through the plan alone. Four held and are
-fixed. Two rested on the later 828-symbol segment, not on the 832 data
-symbols of the Grand Alliance HDTV System Specification, section 6.2.1, that
-the block implements. With 832 data symbols every encoder's previous symbol
-across a segment sync is exactly 16 periods back and the decoder steps in
-transmitted order, so those cases do not arise here. The model checks both
-facts, and the testbench compares every output in order.
+The second review worked cases through the plan alone. Four held at once and
+were fixed. Cases 1 and 2 rested on the broadcast segment of the ATSC Digital
+Television Standard, Part 2 (828 data symbols), which the block then did not
+decode, since it framed only on the 832 data symbols of the Grand Alliance
+HDTV System Specification, section 6.2.1. They hold for the broadcast format,
+which the block now decodes by default, and are fixed with it.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +116,27 @@ facts, and the testbench compares every output in order.
      - Severity
      - Fix
      - Covered by
+   * - 1
+     - In the broadcast format the previous symbol of four encoders across a
+       segment sync is 24 periods back, not 16, so early decisions written
+       16 back land on the wrong entries after every segment sync.
+     - serious
+     - The phase follows the broadcast encoder order, each (channel, phase)
+       writes its early decision to the entry of its last step, and a
+       decision 24 periods old is dropped, because the pass has already
+       copied that entry forward.
+     - ``history`` run in the broadcast format, and the model's tests of
+       the encoder order and of the drop rule
+   * - 2
+     - In the broadcast format a fixed traceback in the phase being stepped
+       gives final decisions out of transmitted order for the first 180
+       data symbols after every segment sync.
+     - serious
+     - A reorder buffer of 12 entries a channel releases the final
+       decisions 188 data symbols behind the step, in transmitted order in
+       both formats.
+     - ``segment_orders`` run (all three segment orders and a field sync,
+       every decision and mark compared in order)
    * - 3
      - A reset that asserts just before a clock edge drops ``dec_valid``,
        ``reg_ack`` or ``rx_ready`` inside the setup window of running logic
@@ -149,3 +169,91 @@ facts, and the testbench compares every output in order.
        The tree aims at about -36 ps.
      - clock report of run 11: pins from -40.1 to -35.0 ps at SS and from
        -26.9 to -24.2 ps at FF
+
+Third review
+------------
+
+The broadcast format changed the architecture, so its specification was
+reviewed again by a reader who had no part in the change, from the
+requirements and the changed specification alone. The reader worked the three
+segment orders, a field sync in both formats, a reset of each domain alone in
+mid-segment, a format change with traffic running, and the output order
+across a segment sync and a field sync. The segment orders, the early-decision
+rule, the output order in both formats and the tap table inside fields came
+out right. Eight findings held and are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A format change framed the channel afresh at the field-sync mark, so
+       the restarted decoder took the last 24 data symbols of the old field
+       in the new format's phases. The first 12 outputs of the new field
+       then had a wrong X2 about half the time.
+     - serious
+     - The decoder keeps running across a change. The mark's pass still
+       sets the position in the old format, and the new one applies from
+       the field-sync segment on, so no symbol is lost.
+     - ``format_change`` run (every decision and mark compared in order
+       across changes in both directions)
+   * - 2
+     - A field-sync mark at an unexpected position (a slip, or a signal in
+       the other format) moved the position silently, which skipped 1,248
+       outputs or repeated 212 with a second ``dec_field_sync``.
+     - serious
+     - A mark must fall at symbol L - 24 of a data segment. Elsewhere it
+       frames the channel afresh, stops the output until data symbol 0 of
+       the next field, and sets STATUS.slip.
+     - ``format_change`` run, channel in the wrong format
+   * - 3
+     - The table of taps on uncorrected slicer decisions was wrong in data
+       segment 0, whose far taps reach the field-sync segment's unknown
+       symbols, and in the field-sync segment.
+     - moderate
+     - Rows for data segment 0 and for the field-sync segment, derived from
+       the correction rule.
+     - ``history`` and ``history_reference`` runs (every coefficient
+       against the model, which applies the rule itself)
+   * - 4
+     - A flush did not say what a pass in flight and the queued outputs do.
+     - moderate
+     - A pass in flight writes nothing into the channel's state and makes
+       no step or output unless its step has started. Queued decisions
+       still leave.
+     - ``reset_fe`` run
+   * - 5
+     - The point at which CTRL.format is read was undefined where a write
+       meets the pass of a marked pair.
+     - moderate
+     - The pass of the marked pair reads it at its issue, like the other
+       CTRL fields.
+     - ``format_change`` run, with the write well ahead of the mark. The
+       write in the issue cycle itself is not simulated.
+   * - 6
+     - The outer deinterleaver could not tell the segment length after a
+       change from the ``dec_`` bus.
+     - serious
+     - New output ``dec_format``, the format in use, which comes with
+       ``dec_field_sync`` for the field that it starts.
+     - ``format_change`` and ``segment_orders`` runs (``dec_format`` on
+       every output)
+   * - 7
+     - STATUS.format was unspecified after reset, while unframed and after a
+       reframe.
+     - minor
+     - Broadcast after reset, kept through a flush until the next framing.
+       A reframe keeps the lock state, the metric, the histories and the
+       coefficients.
+     - ``format_change`` run (STATUS read before and after)
+   * - 8
+     - The wait of a decision taken 180 data symbols back and the citation
+       of the PN511 generator were unstated or ambiguous.
+     - minor
+     - Stated.
+     - ``segment_orders`` run
