@@ -86,9 +86,6 @@ puts [format "handoff-check: %s.lef, %.3f x %.3f um, %d signal pins, %d VDD and 
     $width $height [llength $signal_pins] [dict get $supply_pins VDD] [dict get $supply_pins VSS]]
 
 # Check the keep-out on each of its layers, against the size that the floorplan settings give
-set keepout_area [expr {$keepout_share * $width * $height}]
-set keepout_width [expr {sqrt($keepout_area * $keepout_aspect)}]
-set keepout_height [expr {$keepout_area / $keepout_width}]
 set tolerance 0.3
 set obstructions {}
 foreach box [$master getObstructions] {
