@@ -1,6 +1,6 @@
 # Four-channel block
 
-from .equalizer import ChannelEqualizer, FB_LANES, FF_TAPS, LANE_TAPS
+from .equalizer import CTRL_MASK, ChannelEqualizer, FB_LANES, FF_TAPS, LANE_TAPS
 
 CHANNELS = 4
 IDENTIFICATION = 0x4D444645
@@ -42,7 +42,7 @@ class Block:
             channel = self.channels[(index - CTRL_BASE) >> 2]
             field = (index - CTRL_BASE) & 3
             if field == 0:
-                channel.ctrl = data & 0x7
+                channel.ctrl = data & CTRL_MASK
             elif field == 1:
                 channel.step = data & 0xFFFF
             elif field == 2:
@@ -61,7 +61,8 @@ class Block:
                 return False
         return True
 
-    def read(self, index):
+    def read(self, index, clear=True):
+        """Carry out a register read. clear=False leaves STATUS bit 3 as it is."""
         if index == 0:
             return IDENTIFICATION
         if index == 1:
@@ -72,7 +73,8 @@ class Block:
             field = (index - CTRL_BASE) & 3
             if field == 3:
                 status = channel.status() | (int(self.rejected[number]) << 3)
-                self.rejected[number] = False
+                if clear:
+                    self.rejected[number] = False
                 return status
             return (channel.ctrl, channel.step, channel.lock)[field]
         for base, stride, count, offset in (

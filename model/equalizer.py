@@ -2,8 +2,9 @@
 
 import numpy as np
 
-from .signal import PHASES, DATA_SYMBOLS, advance, data_index, known_level
-from .trellis import TrellisDecoder
+from .signal import (BROADCAST, DATA_SEGMENTS, FORMATS, PHASES, advance, data_position,
+                     known_level)
+from .trellis import ReorderBuffer, TrellisDecoder, final_lag
 
 FF_TAPS = 96
 LANE_TAPS = 24
@@ -11,17 +12,23 @@ FB_LANES = 16
 MAIN_TAP = 49
 UNITY = 16384
 CURSOR_DELAY = 24
-FRAMING_POSITION = (312, 812)
-OUTPUT_DELAY = 180
+OUTPUT_DELAY = 188
 METRIC_MAX = 65535
 CMA_RADIUS = 592
 
 CTRL_FREEZE = 1
 CTRL_TRAIN = 2
 CTRL_DD_ALLOWED = 4
+CTRL_FORMAT = 8
+CTRL_MASK = 0xF
 CTRL_RESET = 0x6
 STEP_RESET = 0x1010
 LOCK_RESET = 0x06000400
+
+
+def framing_position(fmt):
+    """Position of s in the pass that takes a field-sync mark, 24 symbols before the field."""
+    return DATA_SEGMENTS, fmt.segment_symbols - CURSOR_DELAY
 
 
 def sat(value, bits):
@@ -69,8 +76,8 @@ class History:
 class Pass:
     """What one pass computed, for traces and statistics."""
 
-    __slots__ = ("n", "s", "position", "y", "ds", "decision", "mode", "error",
-                 "metric", "locked", "early", "output")
+    __slots__ = ("n", "s", "position", "fmt", "y", "ds", "decision", "mode", "error",
+                 "metric", "locked", "phase", "early", "dropped", "output")
 
 
 class ChannelEqualizer:
@@ -81,6 +88,7 @@ class ChannelEqualizer:
         self.fb_taps = LANE_TAPS * lanes
         self.flush_history = flush_history
         self.decoder = TrellisDecoder()
+        self.reorder = ReorderBuffer()
         self.clamps = {}
         self.core_reset()
 
@@ -96,6 +104,7 @@ class ChannelEqualizer:
         self.samples = History(-2 * FF_TAPS)
         self.decisions = History(-self.fb_taps - 2 * CURSOR_DELAY)
         self.passes = 0
+        self.fmt = BROADCAST
         self.restart()
 
     def flush(self):
@@ -131,7 +140,8 @@ class ChannelEqualizer:
     def status(self):
         """STATUS without the write-rejected bit, with no pass in flight."""
         adapting = 0 if self.frozen else 1
-        return (self.metric << 16) | (adapting << 2) | (int(self.locked) << 1) | int(self.framed)
+        return ((self.metric << 16) | (self.fmt.bit << 4) | (adapting << 2)
+                | (int(self.locked) << 1) | int(self.framed))
 
     def write_coefficient(self, index, value):
         """Write a coefficient the way the register port does, False if rejected."""
@@ -184,16 +194,21 @@ class ChannelEqualizer:
         self.samples[2 * n] = a_sample
         self.samples[2 * n + 1] = b_sample
 
-        # advance the position of s
+        # frame on a field-sync mark, afresh when the format changes
         if field_mark:
-            if not self.framed:
+            wanted = FORMATS[(self.ctrl & CTRL_FORMAT) >> 3]
+            if not self.framed or wanted != self.fmt:
                 self.framed = True
+                self.fmt = wanted
                 self.decoder.restart()
+
+                # entries written before framing count as unknown, and no output may read them
+                self.reorder = ReorderBuffer()
                 self.in_first_field = False
                 self.emitting = False
-            self.position = FRAMING_POSITION
+            self.position = framing_position(self.fmt)
         elif self.framed:
-            self.position = advance(*self.position)
+            self.position = advance(*self.position, self.fmt)
         if self.framed and self.position == (0, 0):
             self.in_first_field = True
 
@@ -248,25 +263,36 @@ class ChannelEqualizer:
                 self.locked = False
 
         # step the trellis on data symbols
+        phase = None
         early = None
+        dropped = None
         output = None
-        q = data_index(*self.position) if self.framed else None
-        if q is not None:
-            early, symbol = self.decoder.step(q % PHASES, s, y)
+        place = data_position(*self.position) if self.framed else None
+        if place is not None:
+            g, i = place
+            q = self.fmt.data_symbols * g + i
+            phase = (i + 4 * (g % 3)) % PHASES
+            early, symbol = self.decoder.step(phase, s, y)
+            dropped = self.decoder.dropped
             if early is not None:
                 self.decisions[early[0]] = early[1]
-            data_segment, index = divmod(q, DATA_SYMBOLS)
+
+            # put the final decision back in transmitted order
+            leaving = self.reorder.exchange(q - final_lag(self.fmt, i), symbol, q - OUTPUT_DELAY)
             if self.in_first_field and q == OUTPUT_DELAY:
                 self.emitting = True
             if self.emitting:
-                seg_sync = int(index == OUTPUT_DELAY)
-                field_sync = int(seg_sync and data_segment == 0)
-                output = (field_sync << 3) | (seg_sync << 2) | symbol
+                if leaving is None:
+                    raise RuntimeError(f"output of data symbol {q - OUTPUT_DELAY} reads an unwritten entry")
+                seg_sync = int(i == OUTPUT_DELAY)
+                field_sync = int(seg_sync and g == 0)
+                output = (field_sync << 3) | (seg_sync << 2) | leaving
 
         record = Pass()
         record.n = n
         record.s = s
         record.position = self.position
+        record.fmt = self.fmt
         record.y = y
         record.ds = ds
         record.decision = decision
@@ -274,6 +300,8 @@ class ChannelEqualizer:
         record.error = error
         record.metric = self.metric
         record.locked = self.locked
+        record.phase = phase
         record.early = early
+        record.dropped = dropped
         record.output = output
         return record

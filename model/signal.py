@@ -1,11 +1,11 @@
 # 8-VSB transmitter and channel
 
+from dataclasses import dataclass
+
 import numpy as np
 
-SEGMENT_SYMBOLS = 836
-DATA_SYMBOLS = 832
 SYNC_SYMBOLS = 4
-FIELD_SEGMENTS = 313
+DATA_SEGMENTS = 312
 PHASES = 12
 SEGMENT_SYNC = (5, -5, -5, 5)
 PN511_FIRST = 4
@@ -14,6 +14,22 @@ PN511_PRELOAD = 0b010000000
 
 SAMPLE_BITS = 10
 SAMPLE_SCALE = 32
+
+
+@dataclass(frozen=True)
+class SegmentFormat:
+    name: str
+    bit: int
+    segment_symbols: int
+
+    @property
+    def data_symbols(self):
+        return self.segment_symbols - SYNC_SYMBOLS
+
+
+BROADCAST = SegmentFormat("broadcast", 0, 832)
+REFERENCE = SegmentFormat("reference", 1, 836)
+FORMATS = (BROADCAST, REFERENCE)
 
 
 def pn511_bits(count=PN511_LENGTH, preload=PN511_PRELOAD):
@@ -39,20 +55,45 @@ def known_level(segment, symbol):
     return None
 
 
-def data_index(segment, symbol):
-    """Data symbol count q in the field, or None for sync symbols."""
+def data_position(segment, symbol):
+    """(g, i) of data symbol i in data segment g, or None off data."""
     if segment == 0 or symbol < SYNC_SYMBOLS:
         return None
-    return DATA_SYMBOLS * (segment - 1) + symbol - SYNC_SYMBOLS
+    return segment - 1, symbol - SYNC_SYMBOLS
 
 
-def advance(segment, symbol):
+def data_index(segment, symbol, fmt=BROADCAST):
+    """Data symbol count q in the field, or None off data."""
+    place = data_position(segment, symbol)
+    if place is None:
+        return None
+    return fmt.data_symbols * place[0] + place[1]
+
+
+def encoder_of(segment, symbol):
+    """Trellis encoder of a data symbol, or None off data."""
+    place = data_position(segment, symbol)
+    if place is None:
+        return None
+    g, i = place
+    return (i + 4 * (g % 3)) % PHASES
+
+
+def advance(segment, symbol, fmt=BROADCAST, data_segments=DATA_SEGMENTS):
     symbol += 1
-    if symbol == SEGMENT_SYMBOLS:
+    if symbol == fmt.segment_symbols:
         symbol = 0
         segment += 1
-        if segment == FIELD_SEGMENTS:
+        if segment > data_segments:
             segment = 0
+    return segment, symbol
+
+
+def retreat(segment, symbol, fmt=BROADCAST, data_segments=DATA_SEGMENTS):
+    symbol -= 1
+    if symbol < 0:
+        symbol = fmt.segment_symbols - 1
+        segment = data_segments if segment == 0 else segment - 1
     return segment, symbol
 
 
@@ -75,38 +116,73 @@ class TrellisEncoder:
         return level
 
 
-class Transmitter:
-    """Symbol source from a given field position on."""
+@dataclass
+class Transmission:
+    """Symbols sent, with the data bits {X2, X1} and the encoder (-1 off data)."""
 
-    def __init__(self, rng, segment=FIELD_SEGMENTS - 1, symbol=0):
+    levels: np.ndarray
+    segments: np.ndarray
+    symbols: np.ndarray
+    bits: np.ndarray
+    encoders: np.ndarray
+    fields: np.ndarray
+
+
+class Transmitter:
+    """Symbol source from a given field position on.
+
+    formats gives the format of each field in turn, from the one the
+    transmitter starts in, the last one holding on. A field has data_segments
+    data segments, 312 on air.
+    """
+
+    def __init__(self, rng, segment=DATA_SEGMENTS, symbol=0, formats=(BROADCAST,),
+                 data_segments=DATA_SEGMENTS):
         self.rng = rng
         self.segment = segment
         self.symbol = symbol
+        self.formats = tuple(formats)
+        self.data_segments = data_segments
+        self.field = 0
         self.encoders = [TrellisEncoder(*rng.integers(0, 2, 3).tolist())
                          for _ in range(PHASES)]
 
-    def run(self, count):
-        """Return levels, segments, symbols and data bits {X2, X1} (-1 off data)."""
+    @property
+    def fmt(self):
+        return self.formats[min(self.field, len(self.formats) - 1)]
+
+    def send(self, count):
         levels = np.zeros(count, dtype=np.int64)
         segments = np.zeros(count, dtype=np.int64)
         symbols = np.zeros(count, dtype=np.int64)
         bits = np.full(count, -1, dtype=np.int64)
+        encoders = np.full(count, -1, dtype=np.int64)
+        fields = np.zeros(count, dtype=np.int64)
         data = self.rng.integers(0, 4, count)
         fill = self.rng.choice((-5, 5), count)
         for t in range(count):
             segment, symbol = self.segment, self.symbol
             segments[t] = segment
             symbols[t] = symbol
-            q = data_index(segment, symbol)
-            if q is not None:
+            fields[t] = self.field
+            encoder = encoder_of(segment, symbol)
+            if encoder is not None:
                 x2, x1 = int(data[t]) >> 1, int(data[t]) & 1
-                levels[t] = self.encoders[q % PHASES].encode(x2, x1)
+                levels[t] = self.encoders[encoder].encode(x2, x1)
                 bits[t] = data[t]
+                encoders[t] = encoder
             else:
                 level = known_level(segment, symbol)
                 levels[t] = fill[t] if level is None else level
-            self.segment, self.symbol = advance(segment, symbol)
-        return levels, segments, symbols, bits
+            self.segment, self.symbol = advance(segment, symbol, self.fmt, self.data_segments)
+            if (self.segment, self.symbol) == (0, 0):
+                self.field += 1
+        return Transmission(levels, segments, symbols, bits, encoders, fields)
+
+    def run(self, count):
+        """Return levels, segments, symbols and data bits {X2, X1} (-1 off data)."""
+        sent = self.send(count)
+        return sent.levels, sent.segments, sent.symbols, sent.bits
 
 
 def halfband(half_width=11):

@@ -4,8 +4,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .signal import (FIELD_SEGMENTS, SEGMENT_SYMBOLS, Multipath, Transmitter,
-                     marks, to_samples)
+from .signal import (BROADCAST, DATA_SEGMENTS, Multipath, Transmitter, marks, retreat,
+                     to_samples)
 
 MARGIN = 64
 
@@ -16,7 +16,8 @@ class Link:
 
     lead symbols come before the first marked symbol, which is the segment
     sync of the field's last data segment, or of the field-sync segment when
-    field_first is set. length symbols follow from that mark on.
+    field_first is set. length symbols follow from that mark on. formats gives
+    the format of each field in turn, from the one the stream starts in.
     """
 
     seed: int
@@ -29,18 +30,19 @@ class Link:
     change_echoes: dict = None
     change_noise: float = 0.0
     bursts: tuple = ()
+    formats: tuple = (BROADCAST,)
+    data_segments: int = DATA_SEGMENTS
 
     def build(self):
         rng = np.random.default_rng(self.seed)
-        first_segment = 0 if self.field_first else FIELD_SEGMENTS - 1
-        segment, symbol = first_segment, 0
+        segment = 0 if self.field_first else self.data_segments
+        symbol = 0
         for _ in range(self.lead + MARGIN):
-            symbol -= 1
-            if symbol < 0:
-                symbol = SEGMENT_SYMBOLS - 1
-                segment = (segment - 1) % FIELD_SEGMENTS
+            segment, symbol = retreat(segment, symbol, self.formats[0], self.data_segments)
         total = self.lead + self.length
-        levels, segments, symbols, bits = Transmitter(rng, segment, symbol).run(total + 2 * MARGIN)
+        transmitter = Transmitter(rng, segment, symbol, self.formats, self.data_segments)
+        sent = transmitter.send(total + 2 * MARGIN)
+        levels, segments, symbols, bits = sent.levels, sent.segments, sent.symbols, sent.bits
         channel = Multipath(self.echoes, self.noise)
         change = None
         if self.change_at is not None:
@@ -53,7 +55,10 @@ class Link:
         keep = slice(MARGIN, MARGIN + total)
         return Stream(levels[keep], segments[keep], symbols[keep], bits[keep],
                       samples[2 * MARGIN:2 * (MARGIN + total)],
-                      seg_sync[keep], field_sync[keep], self.lead)
+                      seg_sync[keep], field_sync[keep], self.lead, sent.fields[keep],
+                      sent.encoders[keep],
+                      [transmitter.formats[min(k, len(transmitter.formats) - 1)]
+                       for k in range(int(sent.fields[-1]) + 1)])
 
 
 @dataclass
@@ -66,6 +71,9 @@ class Stream:
     seg_sync: np.ndarray
     field_sync: np.ndarray
     first_mark: int
+    fields: np.ndarray
+    encoders: np.ndarray
+    formats: list
 
     def words(self):
         """(field_mark, seg_mark, sample) for every sample, marks on the on-time one."""
@@ -87,3 +95,31 @@ class Stream:
             return []
         t0 = self.first_mark + int(starts[0])
         return [int(v) for v in self.bits[t0:] if v >= 0]
+
+    def data_words(self, cut=0, cut_fields=()):
+        """dec_ words {field mark, seg mark, X2, X1} of the data from the first field
+        that starts after the first mark, in transmitted order, and the index at
+        which each field starts. A field in cut_fields loses its last cut data
+        symbols."""
+        starts = np.nonzero(self.field_sync[self.first_mark:])[0]
+        if len(starts) == 0:
+            return [], {}
+        by_field = {}
+        for t in range(self.first_mark + int(starts[0]), len(self.levels)):
+            if self.bits[t] < 0:
+                continue
+            g = int(self.segments[t]) - 1
+            i = int(self.symbols[t]) - 4
+            seg_mark = int(i == 0)
+            field_mark = int(seg_mark and g == 0)
+            by_field.setdefault(int(self.fields[t]), []).append(
+                (field_mark << 3) | (seg_mark << 2) | int(self.bits[t]))
+        words = []
+        field_starts = {}
+        for number in sorted(by_field):
+            field_starts[number] = len(words)
+            kept = by_field[number]
+            if number in cut_fields and cut:
+                kept = kept[:-cut]
+            words += kept
+        return words, field_starts

@@ -1,12 +1,13 @@
 # Twelve-phase 4-state trellis decoder
 
-from .signal import PHASES, subset_level
+from .signal import BROADCAST, PHASES, subset_level
 
 SURVIVOR_ENTRIES = 16
 SURVIVOR_MASK = (1 << (2 * SURVIVOR_ENTRIES)) - 1
 METRIC_MASK = (1 << 12) - 1
 SYMBOL_MODULUS = 2048
 EARLY_WINDOW = 24
+REORDER_ENTRIES = 12
 
 
 class PhaseState:
@@ -42,12 +43,14 @@ class TrellisDecoder:
 
     def restart(self):
         self.phases = [PhaseState() for _ in range(PHASES)]
+        self.dropped = None
 
     def step(self, phase, symbol, y):
         """One ACS step, returning the early write and the output {X2, X1}.
 
         The early write is (symbol number, level) of the history entry to
-        correct, or None when the entry is too old or the record invalid.
+        correct, or None when the entry is too old or the record invalid. An
+        early decision left out for its age is kept in dropped.
         """
         state = self.phases[phase]
         bm, z2 = branch_metrics(y)
@@ -77,11 +80,16 @@ class TrellisDecoder:
 
         # trace back one step for the early decision
         early = None
-        if state.valid and (symbol - state.last_symbol) % SYMBOL_MODULUS < EARLY_WINDOW:
+        self.dropped = None
+        if state.valid:
             entry = (new_survivors[best] >> 2) & 3
             e_z2, e_y1 = entry >> 1, entry & 1
             n0 = best & 1
-            early = (state.last_symbol, subset_level(e_z2, e_y1, n0 ^ e_y1))
+            decision = (state.last_symbol, subset_level(e_z2, e_y1, n0 ^ e_y1))
+            if (symbol - state.last_symbol) % SYMBOL_MODULUS < EARLY_WINDOW:
+                early = decision
+            else:
+                self.dropped = decision
 
         # take the final decision and undo the precoder
         entry = (new_survivors[best] >> (2 * (SURVIVOR_ENTRIES - 1))) & 3
@@ -94,3 +102,29 @@ class TrellisDecoder:
         state.last_symbol = symbol
         state.valid = True
         return early, output
+
+
+def final_lag(fmt, i):
+    """Data symbols from the step at data symbol i of a segment back to its final decision."""
+    inside = PHASES * (SURVIVOR_ENTRIES - 1)
+    if fmt != BROADCAST or i >= inside:
+        return inside
+
+    # a broadcast segment sync is 8 data symbols back for j < 8, 20 for the rest
+    return 176 if i % PHASES < 8 else 188
+
+
+class ReorderBuffer:
+    """Twelve output symbols of one channel, by final-decision data symbol mod 12.
+
+    Entries start unknown (None), since the memory is not swept.
+    """
+
+    def __init__(self):
+        self.entries = [None] * REORDER_ENTRIES
+
+    def exchange(self, final, symbol, leaving):
+        """Write the symbol of data symbol final and return that of data symbol leaving."""
+        out = symbol if final == leaving else self.entries[leaving % REORDER_ENTRIES]
+        self.entries[final % REORDER_ENTRIES] = symbol
+        return out

@@ -4,7 +4,16 @@ import unittest
 
 from model.block import Block
 from model.equalizer import ChannelEqualizer
+from model.signal import BROADCAST, FORMATS, PHASES, REFERENCE
 from model.streams import Link
+
+
+def assert_same(test, got, want):
+    # name the first difference, since difflib takes minutes over long lists
+    for position, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            test.fail(f"entry {position} is {a}, expected {b}")
+    test.assertEqual(len(got), len(want))
 
 
 def hand_case():
@@ -112,58 +121,173 @@ class HandPassTest(unittest.TestCase):
         self.assertEqual(channel.coefficients(), before)
 
 
+def run_channel(link, ctrl, writes=None):
+    """Push a link's words through one channel, with CTRL writes {symbol: value}.
+
+    STATUS is kept as it was before each write, and a value of None only reads it.
+    """
+    stream = link.build()
+    channel = ChannelEqualizer()
+    channel.ctrl = ctrl
+    records = []
+    status = {}
+    for number, (field_mark, seg_mark, sample) in enumerate(stream.words()):
+        if number % 2 == 0 and writes and number // 2 in writes:
+            status[number // 2] = channel.status()
+            if writes[number // 2] is not None:
+                channel.ctrl = writes[number // 2]
+        record = channel.push(sample, seg_mark, field_mark)
+        if record is not None:
+            records.append(record)
+    return stream, channel, records, status
+
+
+def outputs_of(records):
+    return [r.output for r in records if r.output is not None]
+
+
 class CleanChannelTest(unittest.TestCase):
-    def run_link(self, ctrl):
-        link = Link(seed=21, lead=5, length=2960)
-        stream = link.build()
-        channel = ChannelEqualizer()
-        channel.ctrl = ctrl
-        records = []
-        for field_mark, seg_mark, sample in stream.words():
-            record = channel.push(sample, seg_mark, field_mark)
-            if record is not None:
-                records.append(record)
-        return stream, channel, records
+    # figures of a stream whose first mark is 2 segments before the first data
+    def run_link(self, fmt, ctrl):
+        return run_channel(Link(seed=21, lead=5, length=2960, formats=(fmt,)), ctrl | (fmt.bit << 3))
 
     def test_decodes_every_symbol(self):
-        for ctrl in (0x7, 0x6):
-            stream, channel, records = self.run_link(ctrl)
-            outputs = [r.output for r in records if r.output is not None]
-            data = stream.data_bits_from_field()
-            print(f"\n    CTRL {ctrl:#x}: {len(outputs)} decisions", end="")
-            self.assertEqual(len(outputs), 1076)
-            self.assertEqual([o & 3 for o in outputs], data[:len(outputs)])
-            self.assertTrue(channel.framed and channel.locked)
+        for fmt, count in ((BROADCAST, 1076), (REFERENCE, 1068)):
+            for ctrl in (0x7, 0x6):
+                stream, channel, records, _ = self.run_link(fmt, ctrl)
+                outputs = outputs_of(records)
+                data = stream.data_bits_from_field()
+                print(f"\n    {fmt.name}, CTRL {ctrl:#x}: {len(outputs)} decisions", end="")
+                self.assertEqual(len(outputs), count)
+                assert_same(self, [o & 3 for o in outputs], data[:len(outputs)])
+                self.assertTrue(channel.framed and channel.locked)
+                self.assertEqual(channel.status() >> 4 & 1, fmt.bit)
 
     def test_output_marks(self):
-        stream, channel, records = self.run_link(0x7)
-        outputs = [r.output for r in records if r.output is not None]
-        marked = [(i, o >> 2) for i, o in enumerate(outputs) if o >> 2]
-        self.assertEqual(marked, [(0, 3), (832, 1)])
-        first = next(r for r in records if r.output is not None)
-        self.assertEqual(first.position, (1, 4 + 180))
+        for fmt in FORMATS:
+            stream, channel, records, _ = self.run_link(fmt, 0x7)
+            outputs = outputs_of(records)
+            marked = [(i, o >> 2) for i, o in enumerate(outputs) if o >> 2]
+            self.assertEqual(marked, [(0, 3), (fmt.data_symbols, 1)])
+            first = next(r for r in records if r.output is not None)
+            self.assertEqual(first.position, (1, 4 + 188))
 
     def test_framing(self):
-        stream, channel, records = self.run_link(0x7)
-        framed = [r for r in records if r.position is not None]
-        # the field-sync mark is 836 symbols after the first mark
-        self.assertEqual(framed[0].n, 836)
-        self.assertEqual(framed[0].position, (312, 812))
-        self.assertEqual(records[836 + 24].position, (0, 0))
+        for fmt, symbol in ((BROADCAST, 808), (REFERENCE, 812)):
+            stream, channel, records, _ = self.run_link(fmt, 0x7)
+            framed = [r for r in records if r.position is not None]
+            self.assertEqual(framed[0].n, fmt.segment_symbols)
+            self.assertEqual(framed[0].position, (312, symbol))
+            self.assertEqual(records[fmt.segment_symbols + 24].position, (0, 0))
 
-    def test_early_write_ages(self):
-        stream, channel, records = self.run_link(0x7)
-        ages = {}
+
+class EarlyDecisionTest(unittest.TestCase):
+    """Early decisions are written when the previous step of the phase is less
+    than 24 symbols old: 12 inside a segment, 12 or 16 across a segment sync.
+    At 24 (broadcast, data symbols 816 to 819) and across a field sync they are
+    dropped, and the history keeps the slicer decision."""
+
+    def run_format(self, fmt):
+        link = Link(seed=31, noise=0.25, lead=7, length=5200, formats=(fmt,), data_segments=3)
+        stream, channel, records, _ = run_channel(link, 0x7 | (fmt.bit << 3))
+        positions = {r.s: r.position for r in records}
+        written = {}
+        dropped = {}
         for record in records:
-            if record.early is not None:
-                ages.setdefault(record.s - record.early[0], []).append(record.position)
-        self.assertEqual(set(ages), {12, 16})
-        self.assertTrue(all(symbol < 16 for _, symbol in ages[16]))
-        dropped = [r.position for r in records
-                   if r.position and r.position[0] >= 1 and r.position[1] >= 4 and r.early is None]
-        # no early write in the first step of a phase after framing and after the field sync
-        fresh = [(312, 812 + k) for k in range(12)]
-        self.assertEqual(dropped, fresh + [(1, 4 + k) for k in range(12)])
+            for early, kind in ((record.early, written), (record.dropped, dropped)):
+                if early is not None:
+                    age = record.s - early[0]
+                    kind.setdefault(min(age, 800), set()).add(positions[early[0]][1] - 4)
+        return channel, records, written, dropped
+
+    def test_broadcast(self):
+        channel, records, written, dropped = self.run_format(BROADCAST)
+        print(f"\n    broadcast: written at {sorted(written)}, dropped at {sorted(dropped)}", end="")
+        self.assertEqual(set(written), {12})
+        self.assertEqual(set(dropped), {24, 800})
+        self.assertEqual(dropped[24], {816, 817, 818, 819})
+        self.assertEqual(written[12] & {816, 817, 818, 819}, set())
+        self.assertTrue({820, 827} <= written[12])
+
+        # the history still holds the slicer decisions of data symbols 816 to 819
+        kept = [r for r in records if r.position and r.position[0] > 0 and 820 <= r.position[1] <= 823]
+        self.assertGreater(len(kept), 8)
+        for record in kept:
+            self.assertEqual(channel.decisions[record.s], record.ds)
+
+    def test_reference(self):
+        channel, records, written, dropped = self.run_format(REFERENCE)
+        print(f"\n    reference: written at {sorted(written)}, dropped at {sorted(dropped)}", end="")
+        self.assertEqual(set(written), {12, 16})
+        self.assertEqual(written[16], set(range(820, 832)))
+        self.assertEqual(set(dropped), {800})
+
+    def test_first_step_after_framing(self):
+        for fmt in FORMATS:
+            channel, records, written, dropped = self.run_format(fmt)
+            steps = [r for r in records if r.phase is not None]
+            self.assertTrue(all(r.early is None and r.dropped is None for r in steps[:PHASES]))
+            self.assertTrue(all(r.early is not None for r in steps[PHASES:2 * PHASES]))
+
+
+class OutputOrderTest(unittest.TestCase):
+    """Every final decision and mark leaves in transmitted order, across a
+    segment sync and a field sync, in both formats."""
+
+    def test_transmitted_order(self):
+        for fmt in FORMATS:
+            link = Link(seed=41, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=6200,
+                        formats=(fmt,), data_segments=3)
+            stream, channel, records, _ = run_channel(link, 0x6 | (fmt.bit << 3))
+            outputs = outputs_of(records)
+            sent, field_starts = stream.data_words()
+            marks = [i for i, o in enumerate(outputs) if o >> 2]
+            print(f"\n    {fmt.name}: {len(outputs)} outputs, marks at {marks}", end="")
+            assert_same(self, outputs, sent[:len(outputs)])
+            self.assertEqual(marks, [fmt.data_symbols * k for k in range(5)])
+            self.assertEqual([i for i, o in enumerate(outputs) if o >> 3], [0, 3 * fmt.data_symbols])
+            self.assertEqual(sorted(field_starts.values())[:2], [0, 3 * fmt.data_symbols])
+
+
+class FormatChangeTest(unittest.TestCase):
+    """A write of CTRL.format takes effect at the next field-sync mark, which
+    frames afresh and loses the last 212 data symbols of the field."""
+
+    def run_change(self, formats, before, writes):
+        link = Link(seed=51, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=6200,
+                    formats=formats, data_segments=3)
+        return run_channel(link, 0x6 | (before.bit << 3), writes)
+
+    def test_change_at_the_next_mark(self):
+        for old, new in ((BROADCAST, REFERENCE), (REFERENCE, BROADCAST)):
+            stream, channel, records, status = self.run_change((old, old, new), old,
+                                                               {2000: 0x6 | (new.bit << 3), 2600: None})
+            outputs = outputs_of(records)
+            sent, field_starts = stream.data_words(212, (1,))
+            cut = field_starts[2]
+            print(f"\n    {old.name} to {new.name}: field of {3 * old.data_symbols} data symbols, "
+                  f"{cut} output", end="")
+            self.assertEqual(cut, 3 * old.data_symbols - 212)
+            assert_same(self, outputs[:cut], sent[:cut])
+            self.assertEqual([i for i, o in enumerate(outputs) if o >> 3], [0, cut])
+            self.assertEqual([i - cut for i, o in enumerate(outputs) if o >> 2 and i >= cut],
+                             [0, new.data_symbols])
+            assert_same(self, outputs[cut + 3 * PHASES:], sent[cut + 3 * PHASES:len(outputs)])
+
+            # STATUS.format changes at the mark, not at the write
+            self.assertEqual(status[2000] >> 4 & 1, old.bit)
+            self.assertEqual(status[2600] >> 4 & 1, old.bit)
+            self.assertEqual(channel.status() >> 4 & 1, new.bit)
+            marks = [r for r in records if r.fmt == new and r.position is not None]
+            self.assertEqual(marks[0].position, (312, new.segment_symbols - 24))
+
+    def test_write_back_before_the_mark(self):
+        stream, channel, records, _ = self.run_change((BROADCAST,), BROADCAST, {2000: 0xE, 2600: 0x6})
+        outputs = outputs_of(records)
+        sent, _ = stream.data_words()
+        assert_same(self, outputs, sent[:len(outputs)])
+        self.assertGreater(len(outputs), 3 * BROADCAST.data_symbols + 2 * PHASES)
+        self.assertEqual(channel.status() >> 4 & 1, 0)
 
 
 class RegisterTest(unittest.TestCase):
@@ -174,6 +298,13 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual([block.read(0x0010 + k) for k in range(3)], [0x6, 0x1010, 0x06000400])
         self.assertEqual(block.read(0x0013), (65535 << 16) | 0x4)
         self.assertEqual(block.read(0x1000 + 49), 16384)
+
+    def test_format_bit(self):
+        block = Block()
+        block.write(0x0010 + 4 * 3, 0xFFFFFFFF)
+        self.assertEqual(block.read(0x0010 + 4 * 3), 0xF)
+        self.assertEqual(block.channels[3].ctrl & 8, 8)
+        self.assertEqual(block.read(0x0013 + 4 * 3) >> 4 & 1, 0)
 
     def test_coefficient_windows(self):
         block = Block()

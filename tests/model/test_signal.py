@@ -4,8 +4,40 @@ import unittest
 
 import numpy as np
 
-from model.signal import (DATA_SYMBOLS, FIELD_SEGMENTS, PHASES, SEGMENT_SYMBOLS,
-                          Transmitter, advance, data_index, known_level, pn511_bits)
+from model.signal import (BROADCAST, DATA_SEGMENTS, FORMATS, PHASES, REFERENCE, Transmitter,
+                          data_index, encoder_of, known_level, pn511_bits)
+
+ORDERS = (
+    list(range(12)),
+    list(range(4, 12)) + list(range(4)),
+    list(range(8, 12)) + list(range(8)),
+)
+
+
+def send(fmt, segments, data_segments=DATA_SEGMENTS, first=DATA_SEGMENTS, seed=3):
+    """Transmission from the segment sync of data segment first - 1 on."""
+    transmitter = Transmitter(np.random.default_rng(seed), min(first, data_segments), 0, (fmt,),
+                              data_segments)
+    return transmitter.send(segments * fmt.segment_symbols)
+
+
+def previous_steps(sent):
+    """(symbol periods back, previous data symbol i, this data symbol i, crossing) of
+    every data symbol whose encoder was used before."""
+    last = {}
+    steps = []
+    for t in range(len(sent.levels)):
+        encoder = int(sent.encoders[t])
+        if encoder < 0:
+            continue
+        place = (int(sent.segments[t]), int(sent.symbols[t]) - 4)
+        if encoder in last:
+            before, where = last[encoder]
+            crossing = ("inside" if where[0] == place[0] else
+                        "field sync" if place[0] == 1 else "segment sync")
+            steps.append((t - before, where[1], place[1], crossing))
+        last[encoder] = (t, place)
+    return steps
 
 
 class Pn511Test(unittest.TestCase):
@@ -28,49 +60,80 @@ class Pn511Test(unittest.TestCase):
         self.assertIsNone(known_level(1, 4))
 
 
-class InterleavingTest(unittest.TestCase):
-    def test_previous_step_of_every_phase(self):
-        # walk one field and a bit, and measure the distance back to the same phase
-        segment, symbol = FIELD_SEGMENTS - 1, 0
-        last = {}
-        distances = {}
-        for t in range(FIELD_SEGMENTS * SEGMENT_SYMBOLS + 2 * SEGMENT_SYMBOLS):
-            q = data_index(segment, symbol)
-            if q is not None:
-                phase = q % PHASES
-                if phase in last:
-                    key = ("first" if q < PHASES else
-                           "segment start" if q % DATA_SYMBOLS < PHASES else "inside")
-                    distances.setdefault(key, set()).add(t - last[phase])
-                last[phase] = t
-            segment, symbol = advance(segment, symbol)
-        print(f"\n    distances to the previous step of a phase: {distances}")
-        self.assertEqual(distances["inside"], {12})
-        self.assertEqual(distances["segment start"], {16})
-        self.assertEqual(distances["first"], {852})
+class EncoderOrderTest(unittest.TestCase):
+    def test_segment_orders(self):
+        # fields of 3 data segments run through every order and restart at encoder 0
+        for fmt in FORMATS:
+            sent = send(fmt, 10, data_segments=3, first=3)
+            firsts = []
+            for t in range(len(sent.levels)):
+                if sent.symbols[t] == 4 and sent.segments[t] > 0:
+                    firsts.append((int(sent.segments[t]) - 1,
+                                   [int(e) for e in sent.encoders[t:t + 12]]))
+            print(f"\n    {fmt.name}: data segments start with encoders "
+                  f"{[order[0] for _, order in firsts]}", end="")
+            self.assertEqual([g for g, _ in firsts], [2, 0, 1, 2, 0, 1, 2])
+            for g, order in firsts:
+                self.assertEqual(order, ORDERS[g % 3], f"{fmt.name} data segment {g}")
 
-    def test_field_restarts_at_encoder_zero(self):
-        self.assertEqual(data_index(1, 4), 0)
-        last = data_index(FIELD_SEGMENTS - 1, SEGMENT_SYMBOLS - 1)
-        self.assertEqual(last, 312 * 832 - 1)
-        self.assertEqual(last % PHASES, PHASES - 1)
-        self.assertEqual(data_index(2, 4) % PHASES, 4)
+    def test_full_field_restarts_at_encoder_zero(self):
+        # the last data segment of a full field, then the first of the next
+        for fmt, last_twelve in ((BROADCAST, ORDERS[2]), (REFERENCE, ORDERS[0])):
+            sent = send(fmt, 3)
+            encoders = [int(e) for e in sent.encoders if e >= 0]
+            self.assertEqual(len(encoders), 2 * fmt.data_symbols)
+            self.assertEqual(encoders[:12], ORDERS[2])
+            self.assertEqual(encoders[fmt.data_symbols - 12:fmt.data_symbols], last_twelve)
+            self.assertEqual(encoders[fmt.data_symbols:fmt.data_symbols + 12], ORDERS[0])
+            self.assertEqual(data_index(DATA_SEGMENTS, fmt.segment_symbols - 1, fmt),
+                             DATA_SEGMENTS * fmt.data_symbols - 1)
 
-    def test_encoder_per_phase(self):
-        # a transmitter level follows from the encoder of its phase alone
-        rng = np.random.default_rng(3)
-        transmitter = Transmitter(rng, 1, 0)
-        states = [(e.y2, e.s1, e.s0) for e in transmitter.encoders]
-        levels, segments, symbols, bits = transmitter.run(3 * SEGMENT_SYMBOLS)
-        for t in range(len(levels)):
-            q = data_index(segments[t], symbols[t])
-            if q is None:
-                continue
-            y2, s1, s0 = states[q % PHASES]
-            x2, x1 = int(bits[t]) >> 1, int(bits[t]) & 1
-            y2 ^= x2
-            self.assertEqual(levels[t], 2 * (4 * y2 + 2 * x1 + s0) - 7)
-            states[q % PHASES] = (y2, x1 ^ s0, s1)
+    def test_encoder_per_symbol(self):
+        # a transmitter level follows from the encoder of its symbol alone
+        for fmt in FORMATS:
+            rng = np.random.default_rng(3)
+            transmitter = Transmitter(rng, 1, 0, (fmt,), 3)
+            states = [(e.y2, e.s1, e.s0) for e in transmitter.encoders]
+            sent = transmitter.send(5 * fmt.segment_symbols)
+            for t in range(len(sent.levels)):
+                encoder = int(sent.encoders[t])
+                if encoder < 0:
+                    continue
+                self.assertEqual(encoder, encoder_of(sent.segments[t], sent.symbols[t]))
+                y2, s1, s0 = states[encoder]
+                x2, x1 = int(sent.bits[t]) >> 1, int(sent.bits[t]) & 1
+                y2 ^= x2
+                self.assertEqual(sent.levels[t], 2 * (4 * y2 + 2 * x1 + s0) - 7)
+                states[encoder] = (y2, x1 ^ s0, s1)
+
+
+class PreviousStepTest(unittest.TestCase):
+    def distances(self, fmt):
+        by_crossing = {}
+        for distance, before, after, crossing in previous_steps(send(fmt, 6, data_segments=3, first=3)):
+            by_crossing.setdefault(crossing, set()).add((distance, before, after))
+        return by_crossing
+
+    def test_broadcast(self):
+        found = self.distances(BROADCAST)
+        print(f"\n    broadcast: {sorted({d for d, _, _ in found['segment sync']})} periods "
+              "across a segment sync", end="")
+        self.assertEqual({d for d, _, _ in found["inside"]}, {12})
+        wanted = {(12, 816 + k, k - 4) for k in range(4, 12)} | {(24, 816 + k, k + 8) for k in range(4)}
+        self.assertEqual(found["segment sync"], wanted)
+        self.assertTrue(all(d > 800 for d, _, _ in found["field sync"]))
+
+    def test_reference(self):
+        found = self.distances(REFERENCE)
+        self.assertEqual({d for d, _, _ in found["inside"]}, {12})
+        self.assertEqual(found["segment sync"], {(16, 820 + k, k) for k in range(12)})
+        self.assertTrue(all(d > 800 for d, _, _ in found["field sync"]))
+
+    def test_figures_of_the_formats(self):
+        self.assertEqual((BROADCAST.segment_symbols, BROADCAST.data_symbols, BROADCAST.bit), (832, 828, 0))
+        self.assertEqual((REFERENCE.segment_symbols, REFERENCE.data_symbols, REFERENCE.bit), (836, 832, 1))
+        for fmt in FORMATS:
+            self.assertEqual(DATA_SEGMENTS * fmt.data_symbols % PHASES, 0)
 
 
 if __name__ == "__main__":
