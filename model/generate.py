@@ -9,11 +9,36 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .block import CHANNELS, CTRL_BASE, FB_STRIDE, FB_WINDOW, FF_STRIDE, FF_WINDOW, Block
-from .equalizer import FB_LANES, FF_TAPS, LANE_TAPS, MAIN_TAP, UNITY
+from .equalizer import CURSOR_DELAY, FB_LANES, FF_TAPS, LANE_TAPS, MAIN_TAP, OUTPUT_DELAY, UNITY
 from .schedule import pass_order, symbol_rate_msps
+from .signal import BROADCAST, PHASES, REFERENCE
 from .streams import Link
 
 COMMAND = "python3 -m model.generate --out tests/cases"
+
+# A format change loses the data symbols that the old decoder had not output.
+REFRAME_CUT = OUTPUT_DELAY + CURSOR_DELAY
+REFRAME_SETTLE = 3 * PHASES
+
+# A register access during traffic lands some lines after its index, so the
+# state that it reads or changes must hold for this many rx lines either side.
+LIVE_WINDOW = 1000
+STATUS_FRAMED = 0x01
+STATUS_FORMAT = 0x10
+
+
+@dataclass
+class Live:
+    """Register access during traffic, made as the given symbol of a channel goes out.
+
+    data is None for a read, whose expected value the model gives under mask.
+    """
+
+    chan: int
+    symbol: int
+    index: int
+    data: int = None
+    mask: int = 0xFFFFFFFF
 
 
 @dataclass
@@ -28,6 +53,7 @@ class Case:
     order: str = "random"
     seed: int = 0
     checks: list = field(default_factory=list)
+    live: list = field(default_factory=list)
 
 
 # register writes
@@ -42,6 +68,14 @@ def step(chan, mu_ff, mu_fb):
 
 def lock(chan, lock_threshold, unlock_threshold):
     return (CTRL_BASE + 4 * chan + 2, (unlock_threshold << 16) | lock_threshold)
+
+
+def live_ctrl(chan, symbol, value):
+    return Live(chan, symbol, CTRL_BASE + 4 * chan, data=value)
+
+
+def live_status(chan, symbol):
+    return Live(chan, symbol, CTRL_BASE + 4 * chan + 3, mask=STATUS_FORMAT | STATUS_FRAMED)
 
 
 def ff_coefficient(chan, tap, value):
@@ -141,6 +175,81 @@ def expect_corrections(chan, ages):
     return check
 
 
+def expect_segment_sync_history(chan):
+    """A correction written across a segment sync, and in the broadcast format a
+    dropped one that would have changed a decision of data symbols 816 to 819."""
+    def check(result):
+        written, dropped = result.segment_sync_changes(chan)
+        require(written > 0, f"channel {chan} no correction across a segment sync")
+        text = f"channel {chan} {written} corrections across a segment sync"
+        if result.streams[chan].formats[-1] == BROADCAST:
+            require(dropped > 0, f"channel {chan} no dropped early decision differs from its slicer decision")
+            text += f", {dropped} dropped ones that differ from the slicer decision"
+        return text
+    return check
+
+
+def expect_transmitted_order(chan, cut_fields=()):
+    """Every output is the transmitted data symbol with its marks, in order.
+
+    After a format change the new decoder's steps before the field run on the
+    old format's symbols in the phases of the new one, so the first symbols of
+    the new field may decode wrongly. Their marks must still be exact.
+    """
+    def check(result):
+        stream = result.streams[chan]
+        want, field_starts = stream.data_words(REFRAME_CUT, cut_fields)
+        got = result.segments[-1][1][chan]
+        require(0 < len(got) <= len(want), f"channel {chan} {len(got)} outputs, {len(want)} sent")
+        loose = {field_starts[number + 1] + k for number in cut_fields for k in range(REFRAME_SETTLE)}
+        settling = 0
+        for position, (out, sent) in enumerate(zip(got, want)):
+            if out == sent:
+                continue
+            require(position in loose and (out ^ sent) >> 2 == 0,
+                    f"channel {chan} output {position} is {out:x}, {sent:x} was sent")
+            settling += 1
+        field_marks = sum(out >> 3 for out in got)
+        segment_marks = sum((out >> 2) & 1 for out in got)
+        text = (f"channel {chan} {len(got)} outputs in transmitted order, {field_marks} field and "
+                f"{segment_marks} segment marks")
+        if cut_fields:
+            require(len(got) > field_starts[max(cut_fields) + 1] + REFRAME_SETTLE,
+                    f"channel {chan} ends before the new field")
+            text += (f", {settling} of the first {REFRAME_SETTLE} symbols after the format "
+                     "change differ")
+        return text
+    return check
+
+
+def expect_encoder_orders(chan):
+    """Every step decodes in the phase of the transmitter's encoder, and the data
+    segments start at encoders 0, 4 and 8."""
+    def check(result):
+        stream = result.streams[chan]
+        firsts = set()
+        for record in result.passes[chan]:
+            if record.phase is None:
+                continue
+            sent = int(stream.encoders[stream.first_mark + record.s])
+            require(record.phase == sent, f"channel {chan} step at {record.position} in phase "
+                    f"{record.phase}, encoder {sent}")
+            if record.position[1] == 4:
+                firsts.add(record.phase)
+        require(firsts == {0, 4, 8}, f"channel {chan} segments start at encoders {sorted(firsts)}")
+        return f"channel {chan} steps on the encoders of the transmitter, segments start at 0, 4 and 8"
+    return check
+
+
+def expect_formats(chan, before, after):
+    def check(result):
+        formats = [record.fmt for record in result.passes[chan] if record.position is not None]
+        require(formats[0] == before and formats[-1] == after,
+                f"channel {chan} decodes {formats[0].name}, then {formats[-1].name}")
+        return f"channel {chan} decodes {before.name}, then {after.name}"
+    return check
+
+
 def expect_clamps(chan, names):
     def check(result):
         clamps = result.block.channels[chan].clamps
@@ -188,6 +297,16 @@ def cases(lanes=FB_LANES):
         checks=[expect_last_taps_updated(chan) for chan in range(CHANNELS)]))
 
     out.append(Case(
+        "training_reference", "As training, in the reference format, which CTRL.format selects "
+        "before traffic.",
+        {chan: Link(seed=220 + chan, echoes=training_echoes[(chan + 1) % CHANNELS], noise=0.02,
+                    lead=9 + 5 * chan, formats=(REFERENCE,))
+         for chan in range(CHANNELS)},
+        regs=[w for chan in range(CHANNELS) for w in (ctrl(chan, 0xE), step(chan, 0x60, 0x60))],
+        checks=[expect_last_taps_updated(chan) for chan in range(CHANNELS)]
+               + [expect_formats(chan, REFERENCE, REFERENCE) for chan in range(CHANNELS)]))
+
+    out.append(Case(
         "blind", "Training is disabled. Each channel acquires by constant modulus, locks "
         "and goes decision-directed.",
         {0: Link(seed=300, echoes={6: 0.1, -3: 0.05, 60: -0.06}, noise=0.03, lead=6),
@@ -209,16 +328,28 @@ def cases(lanes=FB_LANES):
         checks=[expect_lock_then_unlock(1), expect_lock_then_unlock(2),
                 expect_status(1, True, False), expect_status(2, True, False)]))
 
+    history_echoes = [{-4: 0.08, 6: 0.16, 30: -0.1, 180: 0.08}, {-2: 0.1, 4: 0.14, 52: 0.1, 330: -0.07}]
     out.append(Case(
         "history", "Trellis corrections are written back inside segments and across a "
-        "segment sync, and dropped across the field sync. The coefficients show the "
-        "corrected decisions.",
-        {0: Link(seed=500, echoes={-4: 0.08, 6: 0.16, 30: -0.1, 180: 0.08}, noise=0.2, lead=7,
-                 bursts=((2480, 2540, 0.9),)),
-         2: Link(seed=502, echoes={-2: 0.1, 4: 0.14, 52: 0.1, 330: -0.07}, noise=0.2, lead=12,
-                 bursts=((2478, 2542, 0.9),))},
+        "segment sync at 12 symbols, and dropped at 24 symbols (data symbols 816 to 819) "
+        "and across the field sync. A dropped correction would have changed a decision. "
+        "The coefficients show the corrected decisions.",
+        {0: Link(seed=500, echoes=history_echoes[0], noise=0.2, lead=7, bursts=((2470, 2530, 0.9),)),
+         2: Link(seed=502, echoes=history_echoes[1], noise=0.2, lead=12, bursts=((2468, 2532, 0.9),))},
         regs=[w for chan in (0, 2) for w in standard_step(chan)],
-        checks=[expect_corrections(0, (12, 16)), expect_corrections(2, (12, 16))]))
+        checks=[expect_corrections(0, (12,)), expect_corrections(2, (12,)),
+                expect_segment_sync_history(0), expect_segment_sync_history(2)]))
+
+    out.append(Case(
+        "history_reference", "As history, in the reference format, where corrections across a "
+        "segment sync are 16 symbols old and written.",
+        {0: Link(seed=510, echoes=history_echoes[0], noise=0.2, lead=5, bursts=((2480, 2540, 0.9),),
+                 formats=(REFERENCE,)),
+         2: Link(seed=512, echoes=history_echoes[1], noise=0.2, lead=10, bursts=((2478, 2542, 0.9),),
+                 formats=(REFERENCE,))},
+        regs=[w for chan in (0, 2) for w in (ctrl(chan, 0xE), step(chan, 0x60, 0x30))],
+        checks=[expect_corrections(0, (12, 16)), expect_corrections(2, (12, 16)),
+                expect_segment_sync_history(0), expect_segment_sync_history(2)]))
 
     out.append(Case(
         "one_channel", "Channel 0 alone at reset register values, with at most one pass every "
@@ -286,6 +417,46 @@ def cases(lanes=FB_LANES):
         reset="core",
         regs=[w for chan in range(CHANNELS) for w in standard_step(chan)]
              + [ctrl(1, 0x3), lock(2, 0x0200, 0x0300)]))
+
+    short = ("Fields have 3 data segments instead of 312, too long for a testbench run. "
+             "Every field-sync mark sets the position, and 3 and 312 are both 0 mod 3, so "
+             "the block sees the encoder order, the marks and the outputs of full fields.")
+    out.append(Case(
+        "segment_orders", "Channels 0 and 2 in the broadcast format, 1 and 3 in the reference "
+        "format, run through the three segment orders (encoders 0 to 11, 4 to 11 then 0 to 3, "
+        "8 to 11 then 0 to 7) and a field sync. Every output is the transmitted data symbol "
+        "with its marks, in order. " + short,
+        {chan: Link(seed=1100 + chan, echoes=mild[chan], noise=0.03, lead=4 + 3 * chan, length=6200,
+                    formats=(REFERENCE if chan % 2 else BROADCAST,), data_segments=3)
+         for chan in range(CHANNELS)},
+        regs=[w for chan in range(CHANNELS)
+              for w in ([ctrl(chan, 0xE)] if chan % 2 else []) + standard_step(chan)],
+        checks=[check for chan in range(CHANNELS)
+                for check in (expect_encoder_orders(chan), expect_transmitted_order(chan))]))
+
+    field_start = 832 * 5
+    out.append(Case(
+        "format_change", "CTRL.format is written with traffic running, a field ahead of "
+        "the field sync at which the transmitted format changes: broadcast to reference on "
+        "channel 0, reference to broadcast on channel 1. Each reframes at that mark and loses "
+        f"the last {REFRAME_CUT} data symbols of the field. Channel 2 rewrites its format "
+        "unchanged, channel 3 changes it and back before the mark, and neither loses an "
+        "output. STATUS.format is read before and after the write and after the mark. " + short,
+        {0: Link(seed=1200, echoes=mild[0], noise=0.03, lead=6, length=6200,
+                 formats=(BROADCAST, BROADCAST, REFERENCE), data_segments=3),
+         1: Link(seed=1201, echoes=mild[1], noise=0.03, lead=3, length=6200,
+                 formats=(REFERENCE, REFERENCE, BROADCAST), data_segments=3),
+         2: Link(seed=1202, echoes=mild[2], noise=0.03, lead=9, length=6200, data_segments=3),
+         3: Link(seed=1203, echoes=mild[3], noise=0.03, lead=12, length=6200, data_segments=3)},
+        regs=[ctrl(1, 0xE)] + [w for chan in range(CHANNELS) for w in standard_step(chan)],
+        live=[live_status(0, 1800), live_ctrl(0, 2000, 0xE), live_status(0, 2300),
+              live_status(1, 1800), live_ctrl(1, 2100, 0x6), live_status(1, 2400),
+              live_ctrl(2, 2200, 0x6), live_ctrl(3, 2500, 0xE), live_ctrl(3, 3000, 0x6)]
+             + [live_status(chan, field_start + 1000) for chan in range(CHANNELS)],
+        checks=[expect_transmitted_order(0, (1,)), expect_transmitted_order(1, (1,)),
+                expect_transmitted_order(2), expect_transmitted_order(3),
+                expect_formats(0, BROADCAST, REFERENCE), expect_formats(1, REFERENCE, BROADCAST),
+                expect_formats(2, BROADCAST, BROADCAST), expect_formats(3, BROADCAST, BROADCAST)]))
     return out
 
 
@@ -319,7 +490,8 @@ class Result:
                     f"{case.name}: write {index:#06x} accepted {accepted}")
         self.streams = {chan: link.build() for chan, link in case.links.items()}
         self.bus = interleave(self.streams, case.order, rng)
-        self.block.run(self.bus)
+        require(not (case.live and case.post), f"{case.name}: register accesses during traffic need one stream")
+        self.live = self.run_live(self.bus, case.live)
         self.segments = [(self.bus, [list(o) for o in self.block.outputs])]
         self.passes = [list(p) for p in self.block.passes]
         if case.post:
@@ -335,6 +507,65 @@ class Result:
             self.segments.append((post_bus, [list(o) for o in self.block.outputs]))
             self.passes = [list(p) for p in self.block.passes]
 
+    def run_live(self, bus, accesses):
+        """Feed the bus with the accesses made at their lines, and return
+        (line, index, data or read value, mask, is write) in line order."""
+        if not accesses:
+            self.block.run(bus)
+            return []
+        lines = []
+        for access in accesses:
+            seen = 0
+            for line, word in enumerate(bus):
+                if word[0] == access.chan:
+                    if seen == 2 * access.symbol:
+                        break
+                    seen += 1
+            else:
+                raise RuntimeError(f"{self.case.name}: channel {access.chan} has no symbol {access.symbol}")
+            lines.append((line, access))
+        lines.sort(key=lambda item: item[0])
+
+        # run, keeping each channel's framed and format bits as they change
+        due = {}
+        for line, access in lines:
+            due.setdefault(line, []).append(access)
+        done = []
+        changes = [[(0, self.block.read(CTRL_BASE + 4 * chan + 3, clear=False))] for chan in range(CHANNELS)]
+        for line, (chan, field_mark, seg_mark, sample) in enumerate(bus):
+            for access in due.get(line, ()):
+                channel = self.block.channels[access.chan]
+                if access.data is None:
+                    value = self.block.read(access.index) & access.mask
+                    done.append((line, access.index, value, access.mask, False))
+                else:
+                    require(access.index == CTRL_BASE + 4 * access.chan
+                            and (access.data ^ channel.ctrl) & 0x7 == 0,
+                            f"{self.case.name}: a write during traffic may change CTRL.format only")
+                    self.block.write(access.index, access.data)
+                    done.append((line, access.index, access.data, 0xFFFFFFFF, True))
+            if self.block.receive(chan, sample, seg_mark, field_mark) is not None:
+                status = self.block.read(CTRL_BASE + 4 * chan + 3, clear=False)
+                if status & 0x1F != changes[chan][-1][1] & 0x1F:
+                    changes[chan].append((line, status))
+
+        # the state must hold around each access, whenever it lands
+        for line, access in lines:
+            near = range(max(0, line - LIVE_WINDOW), line + LIVE_WINDOW)
+            if access.data is None:
+                moved = [at for at, status in changes[access.chan][1:] if at in near
+                         and (status ^ self.status_before(changes[access.chan], at)) & access.mask]
+                require(not moved, f"{self.case.name}: STATUS of channel {access.chan} changes at line "
+                        f"{moved} near a read at line {line}")
+            else:
+                marks = [at for at in near if at < len(bus) and bus[at][0] == access.chan and bus[at][1]]
+                require(not marks, f"{self.case.name}: field-sync mark at line {marks} near a write at line {line}")
+        return done
+
+    @staticmethod
+    def status_before(changes, line):
+        return [status for at, status in changes if at < line][-1]
+
     def corrections(self, chan):
         """Trellis corrections that changed a decision, by age in symbols."""
         tentative = {}
@@ -349,13 +580,39 @@ class Result:
                 tentative[symbol] = level
         return ages
 
+    def segment_sync_changes(self, chan):
+        """Early decisions across a segment sync that change a decision: those
+        written, and those dropped for their age."""
+        tentative = {}
+        places = {}
+        written = 0
+        dropped = 0
+        for record in self.passes[chan]:
+            tentative[record.s] = record.decision
+            places[record.s] = record.position
+            for early, kept in ((record.early, True), (record.dropped, False)):
+                if early is None or record.s - early[0] > 2 * PHASES:
+                    continue
+                target = places.get(early[0])
+                crossing = target is not None and target[0] != record.position[0]
+                if crossing and tentative.get(early[0]) != early[1]:
+                    if kept:
+                        written += 1
+                    else:
+                        dropped += 1
+                if kept:
+                    tentative[early[0]] = early[1]
+        return written, dropped
+
     def decode_errors(self, chan):
         streams = self.post_streams if self.case.post else self.streams
         if chan not in streams:
             return 0
-        bits = streams[chan].data_bits_from_field()
+        stream = streams[chan]
+        changes = [k for k in range(len(stream.formats) - 1) if stream.formats[k] != stream.formats[k + 1]]
+        sent, _ = stream.data_words(REFRAME_CUT, changes)
         outputs = self.segments[-1][1][chan]
-        return sum((o & 3) != b for o, b in zip(outputs, bits))
+        return sum((o & 3) != (w & 3) for o, w in zip(outputs, sent))
 
 
 # files
@@ -384,6 +641,9 @@ def write_case(result, folder):
             os.remove(os.path.join(folder, name))
     write_mem(os.path.join(folder, "regs.mem"), case.name,
               [f"{index:04x}{data & 0xFFFFFFFF:08x}" for index, data in case.regs])
+    write_mem(os.path.join(folder, "live.mem"), case.name,
+              [f"{line:08x}{int(write):x}{index:04x}{mask:08x}{value & 0xFFFFFFFF:08x}"
+               for line, index, value, mask, write in result.live])
     suffixes = ["_pre", "_post"] if case.post else [""]
     for suffix, (bus, outputs) in zip(suffixes, result.segments):
         write_mem(os.path.join(folder, f"rx{suffix}.mem"), case.name, bus_lines(bus))
@@ -396,7 +656,7 @@ def write_case(result, folder):
         write_mem(os.path.join(folder, f"coef_c{chan}.mem"), case.name,
                   [f"{value & 0xFFFF:04x}" for value in result.block.channels[chan].coefficients()])
     write_mem(os.path.join(folder, "status.mem"), case.name,
-              [f"{(int(channel.locked) << 1) | int(channel.framed):x}"
+              [f"{(channel.fmt.bit << 4) | (int(channel.locked) << 1) | int(channel.framed):02x}"
                for channel in result.block.channels])
 
 
@@ -429,13 +689,47 @@ def write_readme(rows, path):
         lines += [f"     - {cell}" for cell in row[1:]]
     lines += [
         "",
-        "A case holds ``regs.mem`` (register writes before traffic), ``rx.mem``,",
-        "``expect_c0.mem`` to ``expect_c3.mem``, ``coef_c0.mem`` to ``coef_c3.mem``,",
-        "``status.mem`` and ``counts.mem``. A case around a reset has its ``rx``,",
-        "``expect`` and ``counts`` files twice, with the suffixes ``_pre`` and",
-        "``_post`` (``expect_c0_pre.mem``), and you write its ``regs.mem`` once,",
-        "before the first stream. ``coef`` and ``status`` files hold the state after",
-        "the last stream.",
+        "Every case runs in the broadcast format, the reset value of CTRL.format,",
+        "unless its description names the reference format. A case in the",
+        "reference format writes CTRL.format in ``regs.mem``.",
+        "",
+        "Files",
+        "-----",
+        "",
+        "A case holds ``regs.mem`` (register writes before traffic), ``live.mem``",
+        "(register accesses during traffic), ``rx.mem``, ``expect_c0.mem`` to",
+        "``expect_c3.mem``, ``coef_c0.mem`` to ``coef_c3.mem``, ``status.mem`` and",
+        "``counts.mem``. A case around a reset has its ``rx``, ``expect`` and",
+        "``counts`` files twice, with the suffixes ``_pre`` and ``_post``",
+        "(``expect_c0_pre.mem``), and you write its ``regs.mem`` once, before the",
+        "first stream. ``coef`` and ``status`` files hold the state after the last",
+        "stream.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - Line",
+        "   * - ``regs.mem``",
+        "     - register index (4 hex digits) and write data (8)",
+        "   * - ``live.mem``",
+        "     - rx line index (8), 1 for a write or 0 for a read (1), register index",
+        "       (4), mask (8), write data or expected read data under the mask (8)",
+        "   * - ``rx.mem``",
+        "     - ``{chan[1:0], field mark, segment mark, sample[9:0]}`` (4)",
+        "   * - ``expect_c<k>.mem``",
+        "     - ``{dec_field_sync, dec_seg_sync, dec_symbol[1:0]}`` (1)",
+        "   * - ``coef_c<k>.mem``",
+        "     - feedforward taps 0 to 95, then feedback taps 1 on (4)",
+        "   * - ``status.mem``",
+        "     - STATUS bits 4 (format), 1 (locked) and 0 (framed) of each channel (2)",
+        "   * - ``counts.mem``",
+        "     - rx lines, then the decisions of each channel (8)",
+        "",
+        "An access in ``live.mem`` starts once the rx lines before its index have",
+        "been offered, and must complete within 500 lines. The model keeps what it",
+        f"reads or changes the same for {LIVE_WINDOW} lines either side. STATUS.format",
+        "is compared only for a framed channel.",
         "",
         "Only the order of each channel's own decisions is expected. The order",
         "across channels depends on the clocks and is not checked.",

@@ -34,7 +34,7 @@ class CaseFilesTest(unittest.TestCase):
 
     def test_formats(self):
         names = self.case_names()
-        self.assertEqual(len(names), 10)
+        self.assertEqual(len(names), 14)
         for name in names:
             folder = os.path.join(self.folder.name, name)
             for file_name in os.listdir(folder):
@@ -58,8 +58,24 @@ class CaseFilesTest(unittest.TestCase):
                 self.assertTrue(all(len(line) == 4 for line in coefficients))
             _, status = read_mem(os.path.join(folder, "status.mem"))
             self.assertEqual(len(status), 4)
+            self.assertTrue(all(len(line) == 2 and int(line, 16) & ~0x13 == 0 for line in status))
             _, regs = read_mem(os.path.join(folder, "regs.mem"))
             self.assertTrue(all(len(line) == 12 for line in regs))
+            _, live = read_mem(os.path.join(folder, "live.mem"))
+            self.assertTrue(all(len(line) == 29 and line[8] in "01" for line in live))
+            lines = [int(line[:8], 16) for line in live]
+            self.assertEqual(lines, sorted(lines))
+            if live:
+                self.assertLess(lines[-1], int(counts[0], 16))
+
+    def test_format_change_accesses(self):
+        # reads and writes of CTRL.format and STATUS.format during traffic
+        _, live = read_mem(os.path.join(self.folder.name, "format_change", "live.mem"))
+        writes = [line for line in live if line[8] == "1"]
+        reads = [line for line in live if line[8] == "0"]
+        self.assertEqual(len(writes), 5)
+        self.assertTrue(all(line[9:13] in ("0010", "0014", "0018", "001c") for line in writes))
+        self.assertEqual(sorted(int(line[-8:], 16) for line in reads), [1] * 5 + [0x11] * 3)
 
     def test_marks_on_time_samples(self):
         _, rx = read_mem(os.path.join(self.folder.name, "workload", "rx.mem"))
