@@ -74,15 +74,19 @@
   "plusargs": [
    "+test=workload",
    "+test=training",
+   "+test=training_reference",
    "+test=blind",
    "+test=lock_loss",
    "+test=history",
+   "+test=history_reference",
    "+test=channels",
    "+test=registers",
    "+test=reset_fe",
    "+test=reset_core",
    "+test=reset_cfg",
-   "+test=reset_order"
+   "+test=reset_order",
+   "+test=segment_orders",
+   "+test=format_change"
   ]
  },
  "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@
 #
 #   tests/bench/run_verilator.sh [TEST ...]
 #
-# Builds the testbench and makes the named runs, or all eleven. BENCH_BUILD
+# Builds the testbench and makes the named runs, or every run. BENCH_BUILD
 # sets the build folder, BENCH_ARGS adds plusargs to every run. The sources
 # come from tests/bench/sources.sh.
 set -euo pipefail
@@ -12,7 +12,8 @@ cd "$(dirname "$0")/../.."
 build=${BENCH_BUILD:-build/bench/verilator}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload training blind lock_loss history channels registers reset_fe reset_core reset_cfg reset_order)
+  tests=(workload training training_reference blind lock_loss history history_reference channels registers
+         reset_fe reset_core reset_cfg reset_order segment_orders format_change)
 fi
 sources=$(tests/bench/sources.sh)
 
