@@ -3,7 +3,7 @@
 #
 #   tools/bench_poppy.sh [TEST ...]
 #
-# Makes the named runs of the testbench, or all eleven, from the sources of
+# Makes the named runs of the testbench, or every run, from the sources of
 # tests/bench/sources.sh. BENCH_BUILD sets the folder of the logs, BENCH_ARGS
 # adds plusargs and BENCH_SEED sets the seed.
 set -euo pipefail
@@ -12,7 +12,8 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench/poppy}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload training blind lock_loss history channels registers reset_fe reset_core reset_cfg reset_order)
+  tests=(workload training training_reference blind lock_loss history history_reference channels registers
+         reset_fe reset_core reset_cfg reset_order segment_orders format_change)
 fi
 mkdir -p "$build"
 tests/bench/sources.sh > "$build/sources.f"
