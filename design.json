@@ -70,7 +70,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 14,
+  "seconds": 39,
   "plusargs": [
    "+test=workload",
    "+test=training",
