@@ -13,8 +13,11 @@ FLOW_SDC := constraints/clocks.sdc constraints/environment.sdc constraints/rx_bu
     constraints/dec_bus.sdc constraints/reg_port.sdc constraints/scan_ports.sdc \
     constraints/resets.sdc constraints/crossings.sdc
 
+# The layout stages also take the skew schedule as clock latency until the tree is built
+LAYOUT_SDC := $(FLOW_SDC) constraints/scheduled_latency.sdc
+
 SETTINGS := $(wildcard flow/settings/*.tcl)
-LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(FLOW_SDC)
+LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(LAYOUT_SDC) constraints/skew_schedule.tcl
 
 NETLIST := $(FLOW_DIR)/synth/mammoth_dfe.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.def
@@ -27,9 +30,10 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 include tools/tools.mk
 include mk/verify.mk
 include mk/scan.mk
+include mk/handoff.mk
 
 export FLOW_DIR THREADS
-export SDC_FILES := $(FLOW_SDC)
+export SDC_FILES := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 
@@ -45,7 +49,7 @@ $(STAMPS)/synth: FORCE
 $(NETLIST): $(STAMPS)/synth
 	@echo "synth: $(words $(RTL_FILES)) files from $(RTL_LIST), log in $(FLOW_DIR)/synth.log"
 	@mkdir -p $(FLOW_DIR)/synth
-	@SYNTH_DIR=$(FLOW_DIR)/synth RTL_FILES="$(RTL_FILES)" FB_LANES="$(FB_LANES)" \
+	@SYNTH_DIR=$(FLOW_DIR)/synth RTL_FILES="$(RTL_FILES)" FB_LANES="$(FB_LANES)" SDC_FILES="$(FLOW_SDC)" \
 	    $(SYNTHESIZE) > $(FLOW_DIR)/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	@$(CHECK_LOG) $(FLOW_DIR)/synth.log
 	@grep -E '^(cells|registers|area|worst slack|synthesis:) ' $(FLOW_DIR)/synth.log
@@ -141,14 +145,35 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py flow/settings/platform.tcl
 
 # Clock report of the routed design, one corner a run
 CLOCK_REPORT_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_REPORT_SCHEDULE ?= constraints/skew_schedule.tcl
 
 clock-report: $(FINAL_DEF)
 	@for corner in slow fast; do \
-	    START_DB=$(CLOCK_REPORT_DB) CORNERS=$$corner $(LAYOUT) scripts/clock_report.tcl \
+	    START_DB=$(CLOCK_REPORT_DB) SKEW_SCHEDULE=$(CLOCK_REPORT_SCHEDULE) CORNERS=$$corner $(LAYOUT) scripts/clock_report.tcl \
 	        > $(FLOW_DIR)/clock_report_$$corner.log 2>&1; status=$$?; \
 	    awk '/^Figure at/ { table = 1 } table || /^clock report:/' $(FLOW_DIR)/clock_report_$$corner.log; \
 	    [ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
+
+# Excerpt of the last clock report for the run records
+clock-report-excerpt:
+	@python3 scripts/clock_report_rst.py $(FLOW_DIR)/reports/clock_report_slow.tsv \
+	    $(FLOW_DIR)/reports/clock_report_fast.tsv $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") -o runs/clock_report.rst
+
+.PHONY: clock-report-excerpt
+
+# Worst slack of the coefficient and accumulator loops and the macro paths, one corner a run
+SKEW_LOOPS_DB ?= $(FLOW_DIR)/final.odb
+
+skew-loops: $(FINAL_DEF)
+	@for corner in slow fast; do \
+	    START_DB=$(SKEW_LOOPS_DB) CORNERS=$$corner $(LAYOUT) scripts/skew_loops.tcl \
+	        > $(FLOW_DIR)/skew_loops_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/skew_loops_$$corner.log; exit 1; }; \
+	    grep -E '^skew loops: [^ ]+ at ' $(FLOW_DIR)/skew_loops_$$corner.log; \
+	done
+	@python3 scripts/skew_loops_table.py $(FLOW_DIR)/reports/skew_loops_slow.tsv $(FLOW_DIR)/reports/skew_loops_fast.tsv
+
+.PHONY: skew-loops
 
 # The report on the placed design, which has no clock tree, must fail
 clock-report-check: $(PLACED)
@@ -166,15 +191,24 @@ pictures: $(PLACED) $(FINAL_DEF)
 	        || { tail -5 $(FLOW_DIR)/picture_$$stage.log; exit 1; }; \
 	    echo "pictures: $(FLOW_DIR)/$$stage.png"; \
 	done
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/units.png PICTURE_VIEW=units PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_units.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/picture_units.log; exit 1; }
+	@grep '^picture:' $(FLOW_DIR)/picture_units.log
+	@echo "pictures: $(FLOW_DIR)/units.png"
 
-# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks. Each part
-# runs even when an earlier one fails, and the target fails if any did.
+# Deck rule V0.M1.AUX.3 over the whole die, since the sign-off DRC runs on a sample of its windows
+check-v0: $(FINAL_GDS)
+	python3 scripts/check_v0_width.py $(FINAL_GDS)
+
+# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks and the
+# hand-off views. Each part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift four-state-netlist clock-report; do \
+	for check in scan-shift four-state-netlist clock-report check-v0 handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -219,4 +253,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check check-v0 pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE

@@ -68,8 +68,8 @@ interleaving rule instead.
 PN511 generator
 ~~~~~~~~~~~~~~~
 
-The reference gives the length of the training sequence but not its
-generator. The block generates it with a 9-bit Fibonacci register ``p`` for
+The Grand Alliance specification gives the length of the training sequence
+but not its generator. The block generates it with a 9-bit Fibonacci register ``p`` for
 the polynomial x^9 + x^7 + x^6 + x^4 + x^3 + x + 1, preloaded with
 ``9'b010000000`` before field-sync symbol 4. Each symbol takes bit ``p[8]``
 as its value (1 is +5, 0 is -5), then shifts ``p`` left by one with
@@ -113,15 +113,25 @@ decoder. A mark on a mid-symbol sample is ignored. A flush keeps the sample
 and decision histories and their numbering, so a channel's symbol numbers run
 on across it.
 
-The channel takes its format from CTRL.format when it frames. A write to
-CTRL.format while the channel is framed takes effect at the channel's next
-field-sync mark. If CTRL.format then differs from the format in use, that mark
-frames the channel afresh in the new format, as the first mark after a flush
-does, and STATUS.format follows. The decoder restarts, so the final decisions
-of the last 212 data symbols of the field that the mark ends are not output.
-The old decoder has output data symbols up to 188 behind its last step, which
-is 24 data symbols before the field's end, and the new one first outputs data
-symbol 0 of the next field.
+The channel takes its format from CTRL.format when it frames, as the pass
+that takes the marked pair reads it. Every later field-sync mark reads
+CTRL.format in the same way, and the format read applies from the next
+field-sync segment on. The mark's pass sets the position of s in the format
+in use, the last 24 data symbols of the field are decoded in that format, and
+the new format takes over when s enters the field-sync segment. The decoder
+keeps running and the output goes on in order, so a change of format loses
+no symbol. The format in use is broadcast after reset, and a flush keeps it
+until the channel frames again.
+
+A field-sync mark follows a whole number of segments, so it must find s at
+symbol L - 24 of a data segment, with L the segment length of the format in
+use. The block takes the number of data segments in a field from the marks.
+A mark anywhere else (a slip, or a signal in the other format) frames the
+channel afresh, as the first mark after a flush does, in the format that
+CTRL.format then gives. The position and phases are set, the decoder
+restarts, the output stops until data symbol 0 of the next field, and
+STATUS.slip is set. The lock state, the lock metric, the scaled errors, the
+histories and the coefficients are kept.
 
 Arithmetic
 ----------
@@ -247,15 +257,19 @@ tie). From it:
   Every step replaces Z2' with the Z2 of its entry 15, whether or not it
   outputs.
 
-Inside a segment, and in the reference format also across a segment sync,
-phase p steps every 12 data symbols, so the final decision is 180 data
-symbols back. Across a broadcast segment sync the steps of a phase are 8 or
-20 data symbols apart, so a step at data symbol i < 180 of a data segment
-(i = 12 m + j, j = 0 to 11) takes the final decision of data symbol q - 176
-for j < 8 and q - 188 for j >= 8, where q counts the data symbols of the
-field. Within each group of 12, those decisions arrive in the order of data
-symbols 4 to 11, then 0 to 3, and the output puts them back in order
-(Output).
+Inside a segment, and across a segment sync that follows a reference data
+segment of 832 data symbols, phase p steps every 12 data symbols, so the
+final decision is 180 data symbols back. After a broadcast data segment of
+828 data symbols the steps of a phase across the sync are 8 or 20 data
+symbols apart. A step at data symbol i < 180 of the next data segment
+(i = 12 m + j, j = 0 to 11) then takes the final decision of data symbol
+q - 176 for j < 8 and q - 188 for j >= 8, where q counts data symbols across
+segments. Within each group of 12, those decisions arrive in the order of
+data symbols 4 to 11, then 0 to 3, and the output puts them back in order
+(Output). Data segment 0 of a field follows the last data segment of the
+previous field in the same way, with the field-sync segment in place of the
+segment sync, and after a change of format that data segment is in the other
+format.
 
 When a channel frames, its decoder starts afresh. In the first step of each
 phase after framing, the phase's path metric word and survivors read as 0, so
@@ -291,20 +305,21 @@ the previous segment. Sync symbols carry known levels.
 ================================ ============================== ==============================
 Position of s                    Reference format               Broadcast format
 ================================ ============================== ==============================
-data symbol i >= 12 of a data    taps 1 to 12                   taps 1 to 12, and i + 13 to
-segment                                                         i + 16
-data symbol i < 12 of a data     taps 1 to i, and i + 5 to 16   taps 1 to i, i + 5 to 12, and
-segment                                                         i + 13 to i + 16
-field-sync segment               every tap on its unknown       every tap on its unknown
-                                 symbols (515 to 835)           symbols (515 to 831)
-first data of a field            as for i < 12, and the last    as for i < 12, and the last
-                                 12 data symbols of the         12 data symbols of the
-                                 previous field                 previous field
+data symbol i >= 12 of data      taps 1 to 12                   taps 1 to 12, and i + 13 to
+segments 1 to 311                                               i + 16
+data symbol i < 12 of data       taps 1 to i, and i + 5 to 16   taps 1 to i, i + 5 to 12, and
+segments 1 to 311                                               i + 13 to i + 16
+data symbol i of data segment 0  taps 1 to min(i, 12), and      taps 1 to min(i, 12), and
+                                 i + 5 to i + 325               i + 5 to i + 321
+symbol j of the field-sync       taps j + 1 to j + 12, and      taps j + 1 to j + 12, and
+segment                          1 to j - 514 for j >= 515      1 to j - 514 for j >= 515
 ================================ ============================== ==============================
 
 A range whose first tap exceeds its last (i + 5 to 12 for i > 7) is empty,
-and taps beyond 24 L are left out. The field-sync segment's unknown
-symbols and the last 12 data symbols of a field are never corrected.
+and taps beyond 24 L are left out. In data segment 0 the taps from i + 5 on
+reach the field-sync segment's unknown symbols, and in the field-sync
+segment taps j + 1 to j + 12 reach the last 12 data symbols of the field.
+Neither is ever corrected.
 
 Output
 ~~~~~~
@@ -322,13 +337,13 @@ t counts the data symbols of the final decision's field. A step outputs entry
 (q - 188) mod 12 as it was before its own write, or its own output symbol
 where that is for data symbol q - 188 itself. A field holds 312 x 828 or
 312 x 832 data symbols, both 0 mod 12, so the entries run on across a field
-sync. In the reference format every output symbol waits 8 steps in the
-buffer. In the broadcast format a symbol taken at q - 176 waits 12 steps, and
-one taken at q - 188 leaves at once.
+sync. A symbol taken at q - 180 waits 8 steps in the buffer, one taken at
+q - 176 waits 12 steps, and one taken at q - 188 leaves at once.
 
 ``dec_seg_sync`` is set on data symbol 0 of a data segment, which the step at
 data symbol i = 188 of the segment outputs, and ``dec_field_sync`` where also
-g = 0.
+g = 0. ``dec_format`` gives the format in use at the step, which is that of
+the field that ``dec_field_sync`` starts.
 
 Reset state of the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,8 +508,10 @@ two-flop synchronizers. Each is bounded by a maximum delay of one
 
 In ``func`` mode ``test_mode`` is 0. In ``shift`` mode all three clocks run at
 100 MHz, with ``scan_en`` and ``test_mode`` at 1. Every clock gate is an
-integrated clock gate whose test enable is ``test_mode``. Scan chains never
-mix clock domains, so they need no lockup latches.
+integrated clock gate. The nine macro clock gates take ``test_mode`` as their
+test enable. The gates that synthesis infers take ``scan_en``, which the scan
+stage connects after the floorplan, so that they open for every shift. Scan
+chains never mix clock domains, so they need no lockup latches.
 
 Timing is signed off for setup at SS (0.63 V, 100 C) and for hold at FF and
 SS. Power and IR drop are taken at TT.
@@ -513,16 +530,20 @@ synthesized count to 26,623 cells and the routed count to 30,221 (run 10).
 Floorplan
 ---------
 
-The floorplan script derives the outline from the synthesized area. Cells
+The outline was derived from the synthesized area before RTL freeze. Cells
 (4,568 um2 at synthesis, counted as scan flops) and macros (eight
 8.36 x 33.6 um and one 8.36 x 28.0 um, 2,481 um2) fill 54% of the core less
-the keep-out, 13,054 um2, in a 1.6:1 die. That gives a die of
-155.2 x 96.9 um. Placement, the clock trees and hold repair add buffers and
-resize cells, which brings the utilization to 57.4% after routing (run 10).
+the keep-out, 13,054 um2, in a 1.6:1 die. That gave a die of
+155.196 x 96.930 um, which is now fixed. The floorplan script takes the die,
+the core margins (1.08 um east and west, 2.16 um south and north) and the
+keep-out from ``flow/settings/floorplan.tcl``, and it reports the utilization
+that the netlist gives. Placement, the clock trees and hold repair add buffers
+and resize cells, which brings the utilization to 57.4% after routing
+(run 10).
 
-The PLL keep-out covers 8% of the die, 41.4 x 29.2 um, centred on the south
-edge. It is a hard placement blockage and a routing blockage on M1 to M7, and
-the power grid avoids it.
+The PLL keep-out covers 8% of the die, 41.364 x 29.160 um, centred on the
+south edge. It is a hard placement blockage and a routing blockage on M1 to
+M7, and the power grid avoids it.
 
 The macros stand upright in four columns of two, in R0 or MY only, so that the
 M4 pins on one long edge face their lanes. The lower macro of each column
@@ -576,14 +597,44 @@ below it, because it balances gated branches against free ones. The
 insertion delay must stay within 350 ps at SS, and skew outside scheduled
 groups within 80 ps.
 
-The skew schedule has one group. The ``rclk`` and ``wclk`` pins of the nine
-macros are written at -30 ps against the mean register arrival, because the
-macro model asks about 50 ps of hold at each of its inputs, which at zero
-offset would take several hold buffers a pin. An offset made of buffer delay
-shrinks to about 55% at FF. Within 15 ps of -30 ps at both corners means
--27.3 to -45 ps at SS, and the tree aims at about -36 ps at SS, about -20 ps
-at FF. Hold buffers at the macro inputs are budgeted for the smaller FF
-offset.
+Skew may be scheduled in three places, and ``constraints/skew_schedule.tcl``
+gives the offset of each with its reason. The worst slack in the table comes
+from ``make skew-loops`` on the routed design of run 13, with extracted wires
+and propagated clocks.
+
+================================== ======== ============ ==========
+Place                              Offset   Setup at SS  Hold at FF
+================================== ======== ============ ==========
+Coefficient read-modify-write loop none     +40.7 ps     +12.1 ps
+Accumulator loop                   none     +84.1 ps     +40.3 ps
+Register-file clock pins           -30 ps   +181.8 ps    +18.4 ps
+================================== ======== ============ ==========
+
+A coefficient goes from the macro's read register to the lane, through two
+or three delay registers and the update adder, and back to the macro's write
+pins five or six cycles after the read, one register step a cycle. Its two
+macro ends take the clock pins' offset, which moves 30 ps of setup from the
+write-back to the read, and both keep over 500 ps. Every step between lane
+registers meets at both corners, and the update adder, which is tightest for
+setup, has only 22.9 ps of hold at FF, so an offset inside the lane would only
+trade one for the other. A lane accumulator adds to its own value every
+cycle, so it launches and captures at the same registers and any offset
+cancels.
+
+The ``rclk`` and ``wclk`` pins of the nine macros are written at -30 ps
+against the mean register arrival, because the macro model asks about 50 ps of
+hold at each of its inputs, which at zero offset would take several hold
+buffers a pin. An offset made of buffer delay shrinks to about 55% at FF.
+Within 15 ps of -30 ps at both corners means -27.3 to -45 ps at SS, and the
+tree aims at about -36 ps at SS, about -20 ps at FF. Hold buffers at the macro
+inputs are budgeted for the smaller FF offset.
+
+Before the tree exists, the layout stages give each scheduled pin its written
+offset as ideal clock latency, so that placement and its repair time the
+macro paths as the tree will clock them. The clock tree stage removes that
+latency before it builds the tree, because a latency on a pin would hold the
+clock ideal from that pin on. The later stages and sign-off time the built
+tree with propagated clocks only.
 
 RTL freeze
 ----------
