@@ -62,7 +62,7 @@ class Block:
         return True
 
     def read(self, index, clear=True):
-        """Carry out a register read. clear=False leaves STATUS bit 3 as it is."""
+        """Carry out a register read. clear=False leaves STATUS bits 3 and 5 as they are."""
         if index == 0:
             return IDENTIFICATION
         if index == 1:
@@ -75,6 +75,7 @@ class Block:
                 status = channel.status() | (int(self.rejected[number]) << 3)
                 if clear:
                     self.rejected[number] = False
+                    channel.slip = False
                 return status
             return (channel.ctrl, channel.step, channel.lock)[field]
         for base, stride, count, offset in (

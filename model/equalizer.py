@@ -76,7 +76,7 @@ class History:
 class Pass:
     """What one pass computed, for traces and statistics."""
 
-    __slots__ = ("n", "s", "position", "fmt", "y", "ds", "decision", "mode", "error",
+    __slots__ = ("n", "s", "position", "fmt", "slipped", "y", "ds", "decision", "mode", "error",
                  "metric", "locked", "phase", "early", "dropped", "output")
 
 
@@ -105,6 +105,9 @@ class ChannelEqualizer:
         self.decisions = History(-self.fb_taps - 2 * CURSOR_DELAY)
         self.passes = 0
         self.fmt = BROADCAST
+        self.pending_fmt = BROADCAST
+        self.previous_fmt = BROADCAST
+        self.slip = False
         self.restart()
 
     def flush(self):
@@ -140,7 +143,7 @@ class ChannelEqualizer:
     def status(self):
         """STATUS without the write-rejected bit, with no pass in flight."""
         adapting = 0 if self.frozen else 1
-        return ((self.metric << 16) | (self.fmt.bit << 4) | (adapting << 2)
+        return ((self.metric << 16) | (int(self.slip) << 5) | (self.fmt.bit << 4) | (adapting << 2)
                 | (int(self.locked) << 1) | int(self.framed))
 
     def write_coefficient(self, index, value):
@@ -194,21 +197,34 @@ class ChannelEqualizer:
         self.samples[2 * n] = a_sample
         self.samples[2 * n + 1] = b_sample
 
-        # frame on a field-sync mark, afresh when the format changes
-        if field_mark:
-            wanted = FORMATS[(self.ctrl & CTRL_FORMAT) >> 3]
-            if not self.framed or wanted != self.fmt:
-                self.framed = True
-                self.fmt = wanted
-                self.decoder.restart()
-
-                # entries written before framing count as unknown, and no output may read them
-                self.reorder = ReorderBuffer()
-                self.in_first_field = False
-                self.emitting = False
-            self.position = framing_position(self.fmt)
-        elif self.framed:
+        # advance the position, and take a mark on a framed channel as the end of a field
+        slipped = False
+        if self.framed:
             self.position = advance(*self.position, self.fmt)
+            if field_mark:
+                segment, symbol = self.position
+                if segment != 0 and symbol == self.fmt.segment_symbols - CURSOR_DELAY:
+                    self.pending_fmt = FORMATS[(self.ctrl & CTRL_FORMAT) >> 3]
+                    self.position = framing_position(self.fmt)
+                else:
+                    slipped = True
+            elif self.position == (0, 0):
+                self.previous_fmt = self.fmt
+                self.fmt = self.pending_fmt
+
+        # frame afresh on the first mark and on a slipped one
+        if field_mark and (slipped or not self.framed):
+            self.slip = self.slip or slipped
+            self.framed = True
+            self.fmt = FORMATS[(self.ctrl & CTRL_FORMAT) >> 3]
+            self.pending_fmt = self.fmt
+            self.position = framing_position(self.fmt)
+            self.decoder.restart()
+
+            # entries written before framing count as unknown, and no output may read them
+            self.reorder = ReorderBuffer()
+            self.in_first_field = False
+            self.emitting = False
         if self.framed and self.position == (0, 0):
             self.in_first_field = True
 
@@ -278,7 +294,8 @@ class ChannelEqualizer:
                 self.decisions[early[0]] = early[1]
 
             # put the final decision back in transmitted order
-            leaving = self.reorder.exchange(q - final_lag(self.fmt, i), symbol, q - OUTPUT_DELAY)
+            before = self.previous_fmt if g == 0 else self.fmt
+            leaving = self.reorder.exchange(q - final_lag(before, i), symbol, q - OUTPUT_DELAY)
             if self.in_first_field and q == OUTPUT_DELAY:
                 self.emitting = True
             if self.emitting:
@@ -286,13 +303,14 @@ class ChannelEqualizer:
                     raise RuntimeError(f"output of data symbol {q - OUTPUT_DELAY} reads an unwritten entry")
                 seg_sync = int(i == OUTPUT_DELAY)
                 field_sync = int(seg_sync and g == 0)
-                output = (field_sync << 3) | (seg_sync << 2) | leaving
+                output = (self.fmt.bit << 4) | (field_sync << 3) | (seg_sync << 2) | leaving
 
         record = Pass()
         record.n = n
         record.s = s
         record.position = self.position
         record.fmt = self.fmt
+        record.slipped = slipped
         record.y = y
         record.ds = ds
         record.decision = decision

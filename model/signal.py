@@ -133,16 +133,20 @@ class Transmitter:
 
     formats gives the format of each field in turn, from the one the
     transmitter starts in, the last one holding on. A field has data_segments
-    data segments, 312 on air.
+    data segments, 312 on air. jumps moves the transmitter to a new
+    (segment, symbol) before the given symbol count, and counts a new field
+    from there.
     """
 
     def __init__(self, rng, segment=DATA_SEGMENTS, symbol=0, formats=(BROADCAST,),
-                 data_segments=DATA_SEGMENTS):
+                 data_segments=DATA_SEGMENTS, jumps=None):
         self.rng = rng
         self.segment = segment
         self.symbol = symbol
         self.formats = tuple(formats)
         self.data_segments = data_segments
+        self.jumps = dict(jumps or {})
+        self.sent = 0
         self.field = 0
         self.encoders = [TrellisEncoder(*rng.integers(0, 2, 3).tolist())
                          for _ in range(PHASES)]
@@ -161,6 +165,9 @@ class Transmitter:
         data = self.rng.integers(0, 4, count)
         fill = self.rng.choice((-5, 5), count)
         for t in range(count):
+            if self.sent + t in self.jumps:
+                self.segment, self.symbol = self.jumps[self.sent + t]
+                self.field += 1
             segment, symbol = self.segment, self.symbol
             segments[t] = segment
             symbols[t] = symbol
@@ -177,6 +184,7 @@ class Transmitter:
             self.segment, self.symbol = advance(segment, symbol, self.fmt, self.data_segments)
             if (self.segment, self.symbol) == (0, 0):
                 self.field += 1
+        self.sent += count
         return Transmission(levels, segments, symbols, bits, encoders, fields)
 
     def run(self, count):

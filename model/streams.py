@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .equalizer import OUTPUT_DELAY
 from .signal import (BROADCAST, DATA_SEGMENTS, Multipath, Transmitter, marks, retreat,
                      to_samples)
 
@@ -17,7 +18,8 @@ class Link:
     lead symbols come before the first marked symbol, which is the segment
     sync of the field's last data segment, or of the field-sync segment when
     field_first is set. length symbols follow from that mark on. formats gives
-    the format of each field in turn, from the one the stream starts in.
+    the format of each field in turn, from the one the stream starts in. jumps
+    moves the transmitter to {symbol from the first mark: (segment, symbol)}.
     """
 
     seed: int
@@ -32,6 +34,7 @@ class Link:
     bursts: tuple = ()
     formats: tuple = (BROADCAST,)
     data_segments: int = DATA_SEGMENTS
+    jumps: dict = None
 
     def build(self):
         rng = np.random.default_rng(self.seed)
@@ -40,7 +43,8 @@ class Link:
         for _ in range(self.lead + MARGIN):
             segment, symbol = retreat(segment, symbol, self.formats[0], self.data_segments)
         total = self.lead + self.length
-        transmitter = Transmitter(rng, segment, symbol, self.formats, self.data_segments)
+        jumps = {MARGIN + self.lead + at: place for at, place in (self.jumps or {}).items()}
+        transmitter = Transmitter(rng, segment, symbol, self.formats, self.data_segments, jumps)
         sent = transmitter.send(total + 2 * MARGIN)
         levels, segments, symbols, bits = sent.levels, sent.segments, sent.symbols, sent.bits
         channel = Multipath(self.echoes, self.noise)
@@ -58,7 +62,8 @@ class Link:
                       seg_sync[keep], field_sync[keep], self.lead, sent.fields[keep],
                       sent.encoders[keep],
                       [transmitter.formats[min(k, len(transmitter.formats) - 1)]
-                       for k in range(int(sent.fields[-1]) + 1)])
+                       for k in range(int(sent.fields[-1]) + 2)],
+                      self.data_segments)
 
 
 @dataclass
@@ -74,6 +79,7 @@ class Stream:
     fields: np.ndarray
     encoders: np.ndarray
     formats: list
+    data_segments: int = DATA_SEGMENTS
 
     def words(self):
         """(field_mark, seg_mark, sample) for every sample, marks on the on-time one."""
@@ -96,30 +102,37 @@ class Stream:
         t0 = self.first_mark + int(starts[0])
         return [int(v) for v in self.bits[t0:] if v >= 0]
 
-    def data_words(self, cut=0, cut_fields=()):
-        """dec_ words {field mark, seg mark, X2, X1} of the data from the first field
-        that starts after the first mark, in transmitted order, and the index at
-        which each field starts. A field in cut_fields loses its last cut data
-        symbols."""
+    def data_words(self, first_field=None):
+        """dec_ words {format, field mark, seg mark, X2, X1} of the data in transmitted
+        order, from field first_field or else from the first field that starts after
+        the first mark, and the index at which each field starts.
+
+        The last 188 data symbols of a field leave in the steps of the next field,
+        so they carry its format.
+        """
         starts = np.nonzero(self.field_sync[self.first_mark:])[0]
-        if len(starts) == 0:
-            return [], {}
+        if first_field is None:
+            if len(starts) == 0:
+                return [], {}
+            first_field = int(self.fields[self.first_mark + int(starts[0])])
         by_field = {}
-        for t in range(self.first_mark + int(starts[0]), len(self.levels)):
-            if self.bits[t] < 0:
+        for t in range(len(self.levels)):
+            if self.bits[t] < 0 or self.fields[t] < first_field:
                 continue
             g = int(self.segments[t]) - 1
             i = int(self.symbols[t]) - 4
+            number = int(self.fields[t])
+            fmt = self.formats[number]
+            q = fmt.data_symbols * g + i
+            if q + OUTPUT_DELAY >= self.data_segments * fmt.data_symbols:
+                fmt = self.formats[min(number + 1, len(self.formats) - 1)]
             seg_mark = int(i == 0)
             field_mark = int(seg_mark and g == 0)
-            by_field.setdefault(int(self.fields[t]), []).append(
-                (field_mark << 3) | (seg_mark << 2) | int(self.bits[t]))
+            by_field.setdefault(number, []).append(
+                (fmt.bit << 4) | (field_mark << 3) | (seg_mark << 2) | int(self.bits[t]))
         words = []
         field_starts = {}
         for number in sorted(by_field):
             field_starts[number] = len(words)
-            kept = by_field[number]
-            if number in cut_fields and cut:
-                kept = kept[:-cut]
-            words += kept
+            words += by_field[number]
         return words, field_starts

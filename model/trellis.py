@@ -104,10 +104,11 @@ class TrellisDecoder:
         return early, output
 
 
-def final_lag(fmt, i):
-    """Data symbols from the step at data symbol i of a segment back to its final decision."""
+def final_lag(before, i):
+    """Data symbols from the step at data symbol i of a data segment back to its final decision,
+    where before is the format of the data segment ahead of it."""
     inside = PHASES * (SURVIVOR_ENTRIES - 1)
-    if fmt != BROADCAST or i >= inside:
+    if before != BROADCAST or i >= inside:
         return inside
 
     # a broadcast segment sync is 8 data symbols back for j < 8, 20 for the rest

@@ -2,8 +2,10 @@
 
 import unittest
 
+import numpy as np
+
 from model.block import Block
-from model.equalizer import ChannelEqualizer
+from model.equalizer import OUTPUT_DELAY, ChannelEqualizer
 from model.signal import BROADCAST, FORMATS, PHASES, REFERENCE
 from model.streams import Link
 
@@ -167,7 +169,7 @@ class CleanChannelTest(unittest.TestCase):
         for fmt in FORMATS:
             stream, channel, records, _ = self.run_link(fmt, 0x7)
             outputs = outputs_of(records)
-            marked = [(i, o >> 2) for i, o in enumerate(outputs) if o >> 2]
+            marked = [(i, o >> 2 & 3) for i, o in enumerate(outputs) if o >> 2 & 3]
             self.assertEqual(marked, [(0, 3), (fmt.data_symbols, 1)])
             first = next(r for r in records if r.output is not None)
             self.assertEqual(first.position, (1, 4 + 188))
@@ -241,53 +243,217 @@ class OutputOrderTest(unittest.TestCase):
             stream, channel, records, _ = run_channel(link, 0x6 | (fmt.bit << 3))
             outputs = outputs_of(records)
             sent, field_starts = stream.data_words()
-            marks = [i for i, o in enumerate(outputs) if o >> 2]
+            marks = [i for i, o in enumerate(outputs) if o >> 2 & 3]
             print(f"\n    {fmt.name}: {len(outputs)} outputs, marks at {marks}", end="")
             assert_same(self, outputs, sent[:len(outputs)])
             self.assertEqual(marks, [fmt.data_symbols * k for k in range(5)])
-            self.assertEqual([i for i, o in enumerate(outputs) if o >> 3], [0, 3 * fmt.data_symbols])
+            self.assertEqual([i for i, o in enumerate(outputs) if o >> 3 & 1], [0, 3 * fmt.data_symbols])
             self.assertEqual(sorted(field_starts.values())[:2], [0, 3 * fmt.data_symbols])
 
 
-class FormatChangeTest(unittest.TestCase):
-    """A write of CTRL.format takes effect at the next field-sync mark, which
-    frames afresh and loses the last 212 data symbols of the field."""
+def changes_of(outputs):
+    """Output indices where dec_format differs from the output before."""
+    return [i for i in range(1, len(outputs)) if (outputs[i] ^ outputs[i - 1]) >> 4]
 
-    def run_change(self, formats, before, writes):
-        link = Link(seed=51, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=6200,
+
+class FormatChangeTest(unittest.TestCase):
+    """A write of CTRL.format is read at the next field-sync mark and applies
+    from that field-sync segment on, with no symbol lost."""
+
+    def run_change(self, formats, before, writes, length=7000):
+        link = Link(seed=51, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=length,
                     formats=formats, data_segments=3)
         return run_channel(link, 0x6 | (before.bit << 3), writes)
 
-    def test_change_at_the_next_mark(self):
+    def test_change_without_loss(self):
         for old, new in ((BROADCAST, REFERENCE), (REFERENCE, BROADCAST)):
             stream, channel, records, status = self.run_change((old, old, new), old,
                                                                {2000: 0x6 | (new.bit << 3), 2600: None})
             outputs = outputs_of(records)
-            sent, field_starts = stream.data_words(212, (1,))
-            cut = field_starts[2]
-            print(f"\n    {old.name} to {new.name}: field of {3 * old.data_symbols} data symbols, "
-                  f"{cut} output", end="")
-            self.assertEqual(cut, 3 * old.data_symbols - 212)
-            assert_same(self, outputs[:cut], sent[:cut])
-            self.assertEqual([i for i, o in enumerate(outputs) if o >> 3], [0, cut])
-            self.assertEqual([i - cut for i, o in enumerate(outputs) if o >> 2 and i >= cut],
-                             [0, new.data_symbols])
-            assert_same(self, outputs[cut + 3 * PHASES:], sent[cut + 3 * PHASES:len(outputs)])
+            sent, field_starts = stream.data_words()
+            boundary = 3 * old.data_symbols
+            print(f"\n    {old.name} to {new.name}: {len(outputs)} outputs, format changes at "
+                  f"{changes_of(outputs)}", end="")
 
-            # STATUS.format changes at the mark, not at the write
-            self.assertEqual(status[2000] >> 4 & 1, old.bit)
-            self.assertEqual(status[2600] >> 4 & 1, old.bit)
-            self.assertEqual(channel.status() >> 4 & 1, new.bit)
-            marks = [r for r in records if r.fmt == new and r.position is not None]
-            self.assertEqual(marks[0].position, (312, new.segment_symbols - 24))
+            # every decision and mark in order, none lost
+            assert_same(self, outputs, sent[:len(outputs)])
+            self.assertGreater(len(outputs), boundary + new.data_symbols + PHASES)
+            self.assertEqual(field_starts[2], boundary)
+            self.assertEqual([i for i, o in enumerate(outputs) if o >> 3 & 1], [0, boundary])
+            self.assertEqual([i - boundary for i, o in enumerate(outputs) if o >> 2 & 1 and i >= boundary][:2],
+                             [0, new.data_symbols])
+
+            # dec_format follows the format in use, 188 outputs ahead of the field mark
+            self.assertEqual(changes_of(outputs), [boundary - OUTPUT_DELAY])
+            self.assertEqual(outputs[0] >> 4, old.bit)
+            self.assertEqual(outputs[-1] >> 4, new.bit)
+
+            # the mark's pass keeps the old format, which changes at the field-sync segment
+            framed = [r for r in records if r.position is not None]
+            switch = next(k for k, r in enumerate(framed) if r.fmt == new)
+            self.assertEqual(framed[switch].position, (0, 0))
+            self.assertEqual(framed[switch - 24].position, (312, old.segment_symbols - 24))
+            self.assertEqual(framed[switch - 1].fmt, old)
+            self.assertFalse(any(r.slipped for r in records))
+
+            # STATUS.format changes at the field-sync segment, not at the write
+            self.assertEqual(status[2000] >> 4 & 3, old.bit)
+            self.assertEqual(status[2600] >> 4 & 3, old.bit)
+            self.assertEqual(channel.status() >> 4 & 3, new.bit)
 
     def test_write_back_before_the_mark(self):
-        stream, channel, records, _ = self.run_change((BROADCAST,), BROADCAST, {2000: 0xE, 2600: 0x6})
+        for writes in ({2000: 0xE, 2600: 0x6}, {2000: 0x6}):
+            stream, channel, records, _ = self.run_change((BROADCAST,), BROADCAST, writes, 6200)
+            outputs = outputs_of(records)
+            sent, _ = stream.data_words()
+            assert_same(self, outputs, sent[:len(outputs)])
+            self.assertGreater(len(outputs), 3 * BROADCAST.data_symbols + 2 * PHASES)
+            self.assertEqual(changes_of(outputs), [])
+            self.assertEqual(channel.status() >> 4 & 3, 0)
+
+
+class FinalLagTest(unittest.TestCase):
+    """Across a field sync the final decision is 176 or 188 back after a broadcast
+    data segment and 180 back after a reference one, whatever the new format."""
+
+    def test_lag_after_format_changes(self):
+        formats = (REFERENCE, REFERENCE, BROADCAST, REFERENCE, REFERENCE, BROADCAST, BROADCAST)
+        link = Link(seed=53, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=20500,
+                    formats=formats, data_segments=3)
+        starts = [int(t) for t in np.nonzero(link.build().field_sync)[0]]
+        writes = {starts[k - 1] + 1500: 0x6 | (formats[k + 1].bit << 3) for k in range(1, len(formats) - 1)}
+        stream, channel, records, _ = run_channel(link, 0x6 | (REFERENCE.bit << 3), writes)
+        outputs = outputs_of(records)
+        sent, field_starts = stream.data_words()
+        first_lags = {}
+        for record in records:
+            if record.phase is not None and record.position == (1, 4 + 11):
+                before = stream.formats[int(stream.fields[stream.first_mark + record.s]) - 1]
+                first_lags.setdefault((before.name, record.fmt.name), True)
+        print(f"\n    {len(outputs)} outputs over {len(field_starts)} fields, crossings {sorted(first_lags)}",
+              end="")
+        self.assertEqual(len(first_lags), 4)
+        assert_same(self, outputs, sent[:len(outputs)])
+        self.assertGreater(len(outputs), field_starts[6] + 2 * OUTPUT_DELAY)
+        self.assertEqual(len(changes_of(outputs)), 3)
+
+
+class SlipTest(unittest.TestCase):
+    """A field-sync mark away from symbol L - 24 of a data segment frames the
+    channel afresh in CTRL.format and sets STATUS.slip."""
+
+    def run_slips(self, link, ctrl, writes=None):
+        stream, channel, records, status = run_channel(link, ctrl, writes)
+        slips = [r.n for r in records if r.slipped]
+        marks = [r.n for r in records if stream.field_sync[stream.first_mark + r.n]]
+        return stream, channel, records, status, slips, marks
+
+    def check_restart(self, stream, records, slip, loose=0):
+        """No output from the slip to data symbol 0 of the next field, then the sent data.
+
+        The first loose outputs may differ in their data, where the decoder's
+        first steps ran on symbols that were not data.
+        """
+        outputs = outputs_of(records[slip:])
+        before = outputs_of(records[:slip])
+        restart = next(r for r in records[slip:] if r.output is not None)
+        self.assertEqual(restart.position, (1, 4 + OUTPUT_DELAY))
+        self.assertEqual(outputs[0] >> 2 & 3, 3)
+        number = int(stream.fields[stream.first_mark + restart.s])
+        sent, _ = stream.data_words(number)
+        assert_same(self, [o & ~3 for o in outputs[:loose]], [w & ~3 for w in sent[:loose]])
+        assert_same(self, outputs[loose:], sent[loose:len(outputs)])
+        self.assertGreater(len(outputs), OUTPUT_DELAY)
+        return before, outputs
+
+    def test_signal_in_the_other_format(self):
+        for sent_fmt, ctrl_fmt in ((REFERENCE, BROADCAST), (BROADCAST, REFERENCE)):
+            link = Link(seed=55, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=12200,
+                        formats=(sent_fmt,), data_segments=3)
+            field_length = 4 * sent_fmt.segment_symbols
+            late = 3 * field_length + 1700
+            stream, channel, records, status, slips, marks = self.run_slips(
+                link, 0x6 | (ctrl_fmt.bit << 3),
+                {2 * field_length + 1400: 0x6 | (sent_fmt.bit << 3), late: None})
+            print(f"\n    {sent_fmt.name} sent, {ctrl_fmt.name} set: marks at {marks}, slips at {slips}",
+                  end="")
+
+            # every mark after the first slips, the one after the write into the sent format
+            self.assertEqual(len(marks), 4)
+            self.assertEqual(slips, marks[1:])
+            self.assertEqual([records[n].fmt for n in slips], [ctrl_fmt, ctrl_fmt, sent_fmt])
+            self.assertEqual(records[slips[-1]].position, (312, sent_fmt.segment_symbols - 24))
+            self.assertEqual(status[late] >> 4 & 3, 2 | sent_fmt.bit)
+
+            # the decoder restarts at each slip, and after the last one decodes the signal
+            for n in slips:
+                self.assertIsNone(records[n].output)
+                gap = [r for r in records[n:] if r.output is not None][0]
+                self.assertEqual(gap.position, (1, 4 + OUTPUT_DELAY))
+            _, outputs = self.check_restart(stream, records, slips[-1])
+            self.assertEqual({o >> 4 for o in outputs}, {sent_fmt.bit})
+
+    def test_field_restarted_mid_segment(self):
+        link = Link(seed=57, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=9000,
+                    data_segments=3, jumps={3000: (3, 400)})
+        stream, channel, records, status, slips, marks = self.run_slips(link, 0x6, {2900: None, 4000: None})
+        print(f"\n    marks at {marks}, slips at {slips}", end="")
+        self.assertEqual(len(slips), 1)
+        self.assertEqual(slips[0], next(n for n in marks if n > 3000))
+        self.assertEqual(status[2900] >> 4 & 3, 0)
+        self.assertEqual(status[4000] >> 4 & 3, 2)
+
+        # the output runs in order up to the jump, stops at the slip and resumes a field later
+        before, _ = self.check_restart(stream, records, slips[0])
+        sent, _ = stream.data_words()
+        jump = stream.first_mark + 3000
+        ahead = int(np.count_nonzero(stream.bits[stream.first_mark + 2 * 832:jump] >= 0))
+        kept = next(k for k, (a, b) in enumerate(zip(before, sent)) if a != b)
+        print(f", {kept} of the {ahead} data symbols before the jump output", end="")
+        self.assertGreater(kept, ahead - OUTPUT_DELAY)
+        self.assertTrue(channel.framed and channel.locked)
+
+    def test_mark_in_the_field_sync_segment(self):
+        # a field restarted one segment after its mark leaves no data segment
+        link = Link(seed=59, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=8000,
+                    data_segments=3, jumps={832 + 4 * 832 + 832: (0, 0)})
+        stream, channel, records, status, slips, marks = self.run_slips(link, 0x6)
+        print(f"\n    marks at {marks}, slips at {slips}", end="")
+        self.assertEqual(slips, [marks[2]])
+        self.assertEqual(marks[2] - marks[1], BROADCAST.segment_symbols)
+        self.check_restart(stream, records, slips[0], PHASES)
+
+    def test_shorter_field_is_no_slip(self):
+        # a field of 3 data segments among fields of 6 is taken from the marks
+        link = Link(seed=61, echoes={-3: 0.05, 6: 0.1}, noise=0.03, lead=6, length=12000,
+                    data_segments=6, jumps={832 + 4 * 832: (0, 0)})
+        stream, channel, records, status, slips, marks = self.run_slips(link, 0x6)
         outputs = outputs_of(records)
         sent, _ = stream.data_words()
+        print(f"\n    marks at {marks}, {len(outputs)} outputs", end="")
+        self.assertEqual(slips, [])
+        self.assertEqual(len(marks), 3)
+        self.assertEqual(marks[2] - marks[1], 7 * BROADCAST.segment_symbols)
+        self.assertEqual(marks[1] - marks[0], 4 * BROADCAST.segment_symbols)
         assert_same(self, outputs, sent[:len(outputs)])
-        self.assertGreater(len(outputs), 3 * BROADCAST.data_symbols + 2 * PHASES)
-        self.assertEqual(channel.status() >> 4 & 1, 0)
+        self.assertGreater(len(outputs), 9 * BROADCAST.data_symbols)
+
+    def test_status_slip_until_read(self):
+        link = Link(seed=63, lead=6, length=9000, formats=(REFERENCE,), data_segments=3)
+        stream = link.build()
+        block = Block()
+        reads = []
+        for number, (field_mark, seg_mark, sample) in enumerate(stream.words()):
+            if number in (3000, 9000, 9010, 9020, 16000):
+                reads.append(block.read(0x0013 + 4 * 2, clear=number != 9000) >> 4 & 3)
+            record = block.receive(2, sample, seg_mark, field_mark)
+            if record is not None and record.slipped:
+                reads.append("slip")
+        print(f"\n    {reads}", end="")
+        self.assertEqual(reads, [0, "slip", 2, 2, 0, "slip", 2])
+        block.channels[2].slip = True
+        block.core_reset()
+        self.assertEqual(block.read(0x0013 + 4 * 2) >> 5 & 1, 0)
 
 
 class RegisterTest(unittest.TestCase):
