@@ -16,15 +16,12 @@ from .streams import Link
 
 COMMAND = "python3 -m model.generate --out tests/cases"
 
-# A format change loses the data symbols that the old decoder had not output.
-REFRAME_CUT = OUTPUT_DELAY + CURSOR_DELAY
-REFRAME_SETTLE = 3 * PHASES
-
 # A register access during traffic lands some lines after its index, so the
 # state that it reads or changes must hold for this many rx lines either side.
 LIVE_WINDOW = 1000
 STATUS_FRAMED = 0x01
 STATUS_FORMAT = 0x10
+STATUS_SLIP = 0x20
 
 
 @dataclass
@@ -75,7 +72,7 @@ def live_ctrl(chan, symbol, value):
 
 
 def live_status(chan, symbol):
-    return Live(chan, symbol, CTRL_BASE + 4 * chan + 3, mask=STATUS_FORMAT | STATUS_FRAMED)
+    return Live(chan, symbol, CTRL_BASE + 4 * chan + 3, mask=STATUS_SLIP | STATUS_FORMAT | STATUS_FRAMED)
 
 
 def ff_coefficient(chan, tap, value):
@@ -189,36 +186,73 @@ def expect_segment_sync_history(chan):
     return check
 
 
-def expect_transmitted_order(chan, cut_fields=()):
-    """Every output is the transmitted data symbol with its marks, in order.
+def matching_prefix(got, want):
+    return next((k for k, (out, sent) in enumerate(zip(got, want)) if out != sent), min(len(got), len(want)))
 
-    After a format change the new decoder's steps before the field run on the
-    old format's symbols in the phases of the new one, so the first symbols of
-    the new field may decode wrongly. Their marks must still be exact.
-    """
+
+def expect_transmitted_order(chan):
+    """Every output is the transmitted data symbol with its marks and format, in order."""
     def check(result):
         stream = result.streams[chan]
-        want, field_starts = stream.data_words(REFRAME_CUT, cut_fields)
+        want, _ = stream.data_words()
         got = result.segments[-1][1][chan]
         require(0 < len(got) <= len(want), f"channel {chan} {len(got)} outputs, {len(want)} sent")
-        loose = {field_starts[number + 1] + k for number in cut_fields for k in range(REFRAME_SETTLE)}
-        settling = 0
-        for position, (out, sent) in enumerate(zip(got, want)):
-            if out == sent:
-                continue
-            require(position in loose and (out ^ sent) >> 2 == 0,
-                    f"channel {chan} output {position} is {out:x}, {sent:x} was sent")
-            settling += 1
-        field_marks = sum(out >> 3 for out in got)
-        segment_marks = sum((out >> 2) & 1 for out in got)
-        text = (f"channel {chan} {len(got)} outputs in transmitted order, {field_marks} field and "
+        same = matching_prefix(got, want)
+        require(same == len(got), f"channel {chan} output {same} is {got[min(same, len(got) - 1)]:02x}, "
+                f"{want[same]:02x} was sent")
+        field_marks = sum(out >> 3 & 1 for out in got)
+        segment_marks = sum(out >> 2 & 1 for out in got)
+        return (f"channel {chan} {len(got)} outputs in transmitted order, {field_marks} field and "
                 f"{segment_marks} segment marks")
-        if cut_fields:
-            require(len(got) > field_starts[max(cut_fields) + 1] + REFRAME_SETTLE,
-                    f"channel {chan} ends before the new field")
-            text += (f", {settling} of the first {REFRAME_SETTLE} symbols after the format "
-                     "change differ")
-        return text
+    return check
+
+
+def expect_format_change(chan, before, after):
+    """dec_format changes once, 188 outputs ahead of the first field mark in the new format."""
+    def check(result):
+        got = result.segments[-1][1][chan]
+        changes = [k for k in range(1, len(got)) if (got[k] ^ got[k - 1]) >> 4]
+        marks = [k for k, out in enumerate(got) if out >> 3 & 1]
+        require(len(changes) == 1 and changes[0] + OUTPUT_DELAY in marks,
+                f"channel {chan} dec_format changes at {changes}, field marks at {marks}")
+        require((got[0] >> 4, got[-1] >> 4) == (before.bit, after.bit),
+                f"channel {chan} dec_format {got[0] >> 4} then {got[-1] >> 4}")
+        return (f"channel {chan} dec_format {before.name} to {after.name} at output {changes[0]}, "
+                f"{OUTPUT_DELAY} ahead of the field mark")
+    return check
+
+
+def expect_slips(chan, count, fmt, kept=0, loose=0):
+    """The channel slips count times, outputs nothing from its last slip to data
+    symbol 0 of the next field, and from there the transmitted data in fmt. kept
+    outputs before the first slip are the transmitted data. The first loose
+    outputs after the slip may differ in their data, while the equalizer
+    recovers from training in the wrong places or the decoder from steps on
+    symbols that were not data."""
+    def check(result):
+        stream = result.streams[chan]
+        records = result.passes[chan]
+        slips = [k for k, record in enumerate(records) if record.slipped]
+        require(len(slips) == count, f"channel {chan} slips at passes {slips}")
+        require(records[slips[-1]].fmt == fmt, f"channel {chan} frames in {records[slips[-1]].fmt.name}")
+        before = [record.output for record in records[:slips[0]] if record.output is not None]
+        sent, _ = stream.data_words()
+        same = matching_prefix(before, sent)
+        require(same >= kept, f"channel {chan} only {same} outputs in transmitted order before the slip")
+        after = [record for record in records[slips[-1]:] if record.output is not None]
+        require(after and after[0].position == (1, 4 + OUTPUT_DELAY),
+                f"channel {chan} resumes at {after[0].position if after else None}")
+        got = [record.output for record in after]
+        want, _ = stream.data_words(int(stream.fields[stream.first_mark + after[0].s]))
+        require(OUTPUT_DELAY < len(got) <= len(want), f"channel {chan} {len(got)} outputs after the slip")
+        differ = 0
+        for position, (out, word) in enumerate(zip(got, want)):
+            mask = ~3 if position < loose else ~0
+            require((out ^ word) & mask == 0, f"channel {chan} output {position} after the slip is {out:02x}, "
+                    f"{word:02x} was sent")
+            differ += out != word
+        return (f"channel {chan} slips at passes {slips}, {same} outputs in order before, "
+                f"{len(got)} from the next field in {fmt.name}, {differ} of the first {loose} differ in data")
     return check
 
 
@@ -419,8 +453,8 @@ def cases(lanes=FB_LANES):
              + [ctrl(1, 0x3), lock(2, 0x0200, 0x0300)]))
 
     short = ("Fields have 3 data segments instead of 312, too long for a testbench run. "
-             "Every field-sync mark sets the position, and 3 and 312 are both 0 mod 3, so "
-             "the block sees the encoder order, the marks and the outputs of full fields.")
+             "The block takes the number of data segments from the marks, and 3 and 312 are "
+             "both 0 mod 3, so it sees the encoder order, the marks and the outputs of full fields.")
     out.append(Case(
         "segment_orders", "Channels 0 and 2 in the broadcast format, 1 and 3 in the reference "
         "format, run through the three segment orders (encoders 0 to 11, 4 to 11 then 0 to 3, "
@@ -438,10 +472,11 @@ def cases(lanes=FB_LANES):
     out.append(Case(
         "format_change", "CTRL.format is written with traffic running, a field ahead of "
         "the field sync at which the transmitted format changes: broadcast to reference on "
-        "channel 0, reference to broadcast on channel 1. Each reframes at that mark and loses "
-        f"the last {REFRAME_CUT} data symbols of the field. Channel 2 rewrites its format "
-        "unchanged, channel 3 changes it and back before the mark, and neither loses an "
-        "output. STATUS.format is read before and after the write and after the mark. " + short,
+        "channel 0, reference to broadcast on channel 1. The decoder runs on through the "
+        "change, no output is lost, and dec_format changes 188 outputs ahead of the new "
+        "field's mark. Channel 2 rewrites its format unchanged, and channel 3 changes it and "
+        "back before the mark. STATUS.format is read before and after the write and after "
+        "the mark. " + short,
         {0: Link(seed=1200, echoes=mild[0], noise=0.03, lead=6, length=6200,
                  formats=(BROADCAST, BROADCAST, REFERENCE), data_segments=3),
          1: Link(seed=1201, echoes=mild[1], noise=0.03, lead=3, length=6200,
@@ -453,10 +488,38 @@ def cases(lanes=FB_LANES):
               live_status(1, 1800), live_ctrl(1, 2100, 0x6), live_status(1, 2400),
               live_ctrl(2, 2200, 0x6), live_ctrl(3, 2500, 0xE), live_ctrl(3, 3000, 0x6)]
              + [live_status(chan, field_start + 1000) for chan in range(CHANNELS)],
-        checks=[expect_transmitted_order(0, (1,)), expect_transmitted_order(1, (1,)),
-                expect_transmitted_order(2), expect_transmitted_order(3),
-                expect_formats(0, BROADCAST, REFERENCE), expect_formats(1, REFERENCE, BROADCAST),
-                expect_formats(2, BROADCAST, BROADCAST), expect_formats(3, BROADCAST, BROADCAST)]))
+        checks=[expect_transmitted_order(chan) for chan in range(CHANNELS)]
+               + [expect_format_change(0, BROADCAST, REFERENCE), expect_format_change(1, REFERENCE, BROADCAST),
+                  expect_formats(0, BROADCAST, REFERENCE), expect_formats(1, REFERENCE, BROADCAST),
+                  expect_formats(2, BROADCAST, BROADCAST), expect_formats(3, BROADCAST, BROADCAST)]))
+
+    out.append(Case(
+        "format_slip", "Field-sync marks where the channel expects none. Channel 0 receives "
+        "the reference format with CTRL.format at broadcast, and channel 2 the broadcast "
+        "format with CTRL.format at reference. Each slips at every mark after the first, "
+        "until a write of CTRL.format makes it frame in the transmitted format at its next "
+        "mark. The transmitter of channel 1 restarts a field in mid-segment, and that of "
+        "channel 3 one segment after a field sync, so each slips once. After each last slip "
+        "the output resumes with data symbol 0 of the next field. STATUS is read after each "
+        "slip, again to see the slip bit cleared, and after the writes. " + short,
+        {0: Link(seed=1300, echoes=mild[0], noise=0.03, lead=5, length=11500, field_first=True,
+                 formats=(REFERENCE,), data_segments=3),
+         1: Link(seed=1301, echoes=mild[1], noise=0.03, lead=8, length=7832, data_segments=3,
+                 jumps={5832: (3, 400)}),
+         2: Link(seed=1302, echoes=mild[2], noise=0.03, lead=3, length=8200, field_first=True,
+                 data_segments=3),
+         3: Link(seed=1303, echoes=mild[3], noise=0.03, lead=10, length=6632, data_segments=3,
+                 jumps={832 + 4 * 832 + 832: (0, 0)})},
+        regs=[ctrl(2, 0xE)] + [w for chan in range(CHANNELS) for w in standard_step(chan)],
+        live=[live_status(0, 4300), live_status(0, 5000), live_status(0, 7500), live_ctrl(0, 8000, 0xE),
+              live_status(0, 9000), live_status(0, 11000),
+              live_status(1, 5332), live_status(1, 7132), live_status(1, 7632),
+              live_status(2, 4200), live_ctrl(2, 4600, 0x6), live_status(2, 5600), live_status(2, 7600),
+              live_status(3, 4632)],
+        checks=[expect_slips(0, 3, REFERENCE, loose=2 * PHASES), expect_slips(1, 1, BROADCAST, kept=2 * 828),
+                expect_slips(2, 2, BROADCAST, loose=2 * PHASES),
+                expect_slips(3, 1, BROADCAST, kept=2 * 828, loose=2 * PHASES),
+                expect_formats(0, BROADCAST, REFERENCE), expect_formats(2, REFERENCE, BROADCAST)]))
     return out
 
 
@@ -526,12 +589,14 @@ class Result:
             lines.append((line, access))
         lines.sort(key=lambda item: item[0])
 
-        # run, keeping each channel's framed and format bits as they change
+        # run, keeping the lines where each channel's framed or format bit changes or it slips
         due = {}
         for line, access in lines:
             due.setdefault(line, []).append(access)
         done = []
-        changes = [[(0, self.block.read(CTRL_BASE + 4 * chan + 3, clear=False))] for chan in range(CHANNELS)]
+        steady = STATUS_FORMAT | STATUS_FRAMED
+        last = [self.block.read(CTRL_BASE + 4 * chan + 3, clear=False) & steady for chan in range(CHANNELS)]
+        events = [[] for _ in range(CHANNELS)]
         for line, (chan, field_mark, seg_mark, sample) in enumerate(bus):
             for access in due.get(line, ()):
                 channel = self.block.channels[access.chan]
@@ -544,27 +609,25 @@ class Result:
                             f"{self.case.name}: a write during traffic may change CTRL.format only")
                     self.block.write(access.index, access.data)
                     done.append((line, access.index, access.data, 0xFFFFFFFF, True))
-            if self.block.receive(chan, sample, seg_mark, field_mark) is not None:
-                status = self.block.read(CTRL_BASE + 4 * chan + 3, clear=False)
-                if status & 0x1F != changes[chan][-1][1] & 0x1F:
-                    changes[chan].append((line, status))
+            record = self.block.receive(chan, sample, seg_mark, field_mark)
+            if record is not None:
+                status = self.block.read(CTRL_BASE + 4 * chan + 3, clear=False) & steady
+                changed = (status ^ last[chan]) | (STATUS_SLIP if record.slipped else 0)
+                if changed:
+                    events[chan].append((line, changed))
+                last[chan] = status
 
         # the state must hold around each access, whenever it lands
         for line, access in lines:
             near = range(max(0, line - LIVE_WINDOW), line + LIVE_WINDOW)
             if access.data is None:
-                moved = [at for at, status in changes[access.chan][1:] if at in near
-                         and (status ^ self.status_before(changes[access.chan], at)) & access.mask]
+                moved = [at for at, changed in events[access.chan] if at in near and changed & access.mask]
                 require(not moved, f"{self.case.name}: STATUS of channel {access.chan} changes at line "
                         f"{moved} near a read at line {line}")
             else:
                 marks = [at for at in near if at < len(bus) and bus[at][0] == access.chan and bus[at][1]]
                 require(not marks, f"{self.case.name}: field-sync mark at line {marks} near a write at line {line}")
         return done
-
-    @staticmethod
-    def status_before(changes, line):
-        return [status for at, status in changes if at < line][-1]
 
     def corrections(self, chan):
         """Trellis corrections that changed a decision, by age in symbols."""
@@ -609,8 +672,7 @@ class Result:
         if chan not in streams:
             return 0
         stream = streams[chan]
-        changes = [k for k in range(len(stream.formats) - 1) if stream.formats[k] != stream.formats[k + 1]]
-        sent, _ = stream.data_words(REFRAME_CUT, changes)
+        sent, _ = stream.data_words()
         outputs = self.segments[-1][1][chan]
         return sum((o & 3) != (w & 3) for o, w in zip(outputs, sent))
 
@@ -649,14 +711,14 @@ def write_case(result, folder):
         write_mem(os.path.join(folder, f"rx{suffix}.mem"), case.name, bus_lines(bus))
         for chan in range(CHANNELS):
             write_mem(os.path.join(folder, f"expect_c{chan}{suffix}.mem"), case.name,
-                      [f"{value:x}" for value in outputs[chan]])
+                      [f"{value:02x}" for value in outputs[chan]])
         write_mem(os.path.join(folder, f"counts{suffix}.mem"), case.name,
                   [f"{len(bus):08x}"] + [f"{len(outputs[chan]):08x}" for chan in range(CHANNELS)])
     for chan in range(CHANNELS):
         write_mem(os.path.join(folder, f"coef_c{chan}.mem"), case.name,
                   [f"{value & 0xFFFF:04x}" for value in result.block.channels[chan].coefficients()])
     write_mem(os.path.join(folder, "status.mem"), case.name,
-              [f"{(channel.fmt.bit << 4) | (int(channel.locked) << 1) | int(channel.framed):02x}"
+              [f"{channel.status() & (STATUS_SLIP | STATUS_FORMAT | 0x3):02x}"
                for channel in result.block.channels])
 
 
@@ -718,18 +780,21 @@ def write_readme(rows, path):
         "   * - ``rx.mem``",
         "     - ``{chan[1:0], field mark, segment mark, sample[9:0]}`` (4)",
         "   * - ``expect_c<k>.mem``",
-        "     - ``{dec_field_sync, dec_seg_sync, dec_symbol[1:0]}`` (1)",
+        "     - ``{dec_format, dec_field_sync, dec_seg_sync, dec_symbol[1:0]}`` (2)",
         "   * - ``coef_c<k>.mem``",
         "     - feedforward taps 0 to 95, then feedback taps 1 on (4)",
         "   * - ``status.mem``",
-        "     - STATUS bits 4 (format), 1 (locked) and 0 (framed) of each channel (2)",
+        "     - STATUS bits 5 (slip), 4 (format), 1 (locked) and 0 (framed) of each",
+        "       channel (2)",
         "   * - ``counts.mem``",
         "     - rx lines, then the decisions of each channel (8)",
         "",
         "An access in ``live.mem`` starts once the rx lines before its index have",
         "been offered, and must complete within 500 lines. The model keeps what it",
-        f"reads or changes the same for {LIVE_WINDOW} lines either side. STATUS.format",
-        "is compared only for a framed channel.",
+        f"reads or changes the same for {LIVE_WINDOW} lines either side, and no channel",
+        "slips that close to a read of its STATUS. A read clears STATUS.slip, so the",
+        "slip bit in ``status.mem`` is the one left after the last read of",
+        "``live.mem``. STATUS.format is compared only for a framed channel.",
         "",
         "Only the order of each channel's own decisions is expected. The order",
         "across channels depends on the clocks and is not checked.",

@@ -34,7 +34,7 @@ class CaseFilesTest(unittest.TestCase):
 
     def test_formats(self):
         names = self.case_names()
-        self.assertEqual(len(names), 14)
+        self.assertEqual(len(names), 15)
         for name in names:
             folder = os.path.join(self.folder.name, name)
             for file_name in os.listdir(folder):
@@ -51,14 +51,14 @@ class CaseFilesTest(unittest.TestCase):
                 for chan in range(4):
                     _, expect = read_mem(os.path.join(folder, f"expect_c{chan}{suffix}.mem"))
                     self.assertEqual(len(expect), int(counts[1 + chan], 16))
-                    self.assertTrue(all(len(line) == 1 for line in expect))
+                    self.assertTrue(all(len(line) == 2 and int(line, 16) < 1 << 5 for line in expect))
             for chan in range(4):
                 _, coefficients = read_mem(os.path.join(folder, f"coef_c{chan}.mem"))
                 self.assertEqual(len(coefficients), 96 + 384)
                 self.assertTrue(all(len(line) == 4 for line in coefficients))
             _, status = read_mem(os.path.join(folder, "status.mem"))
             self.assertEqual(len(status), 4)
-            self.assertTrue(all(len(line) == 2 and int(line, 16) & ~0x13 == 0 for line in status))
+            self.assertTrue(all(len(line) == 2 and int(line, 16) & ~0x33 == 0 for line in status))
             _, regs = read_mem(os.path.join(folder, "regs.mem"))
             self.assertTrue(all(len(line) == 12 for line in regs))
             _, live = read_mem(os.path.join(folder, "live.mem"))
@@ -76,6 +76,32 @@ class CaseFilesTest(unittest.TestCase):
         self.assertEqual(len(writes), 5)
         self.assertTrue(all(line[9:13] in ("0010", "0014", "0018", "001c") for line in writes))
         self.assertEqual(sorted(int(line[-8:], 16) for line in reads), [1] * 5 + [0x11] * 3)
+        self.assertTrue(all(int(line[13:21], 16) & 0x20 for line in reads))
+
+    def test_format_slip_accesses(self):
+        # every slip is read once with the bit set, and a second read finds it cleared
+        _, live = read_mem(os.path.join(self.folder.name, "format_slip", "live.mem"))
+        reads = {}
+        for line in live:
+            if line[8] == "0":
+                reads.setdefault(line[9:13], []).append(int(line[-8:], 16))
+        self.assertEqual(reads["0013"], [0x21, 0x01, 0x21, 0x01, 0x31])
+        self.assertEqual(reads["0017"], [0x01, 0x21, 0x01])
+        self.assertEqual(reads["001b"], [0x31, 0x11, 0x21])
+        self.assertEqual(reads["001f"], [0x01])
+        _, status = read_mem(os.path.join(self.folder.name, "format_slip", "status.mem"))
+        self.assertEqual([int(line, 16) & 0x31 for line in status], [0x11, 0x01, 0x01, 0x21])
+
+    def test_dec_format_follows_the_field(self):
+        # the format bit changes 188 outputs ahead of the field mark of a new format
+        for chan, change in ((0, (0, 1)), (1, (1, 0))):
+            _, expect = read_mem(os.path.join(self.folder.name, "format_change", f"expect_c{chan}.mem"))
+            words = [int(line, 16) for line in expect]
+            changes = [k for k in range(1, len(words)) if (words[k] ^ words[k - 1]) >> 4]
+            marks = [k for k, word in enumerate(words) if word >> 3 & 1]
+            self.assertEqual(len(changes), 1)
+            self.assertEqual(marks[1] - changes[0], 188)
+            self.assertEqual((words[0] >> 4, words[-1] >> 4), change)
 
     def test_marks_on_time_samples(self):
         _, rx = read_mem(os.path.join(self.folder.name, "workload", "rx.mem"))
