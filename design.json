@@ -70,7 +70,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 39,
+  "seconds": 46,
   "plusargs": [
    "+test=workload",
    "+test=training",
@@ -86,7 +86,8 @@
    "+test=reset_cfg",
    "+test=reset_order",
    "+test=segment_orders",
-   "+test=format_change"
+   "+test=format_change",
+   "+test=format_slip"
   ]
  },
  "spec": "doc/specification.rst",
