@@ -13,7 +13,7 @@ build=${BENCH_BUILD:-build/bench/poppy}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload training training_reference blind lock_loss history history_reference channels registers
-         reset_fe reset_core reset_cfg reset_order segment_orders format_change)
+         reset_fe reset_core reset_cfg reset_order segment_orders format_change format_slip)
 fi
 mkdir -p "$build"
 tests/bench/sources.sh > "$build/sources.f"
