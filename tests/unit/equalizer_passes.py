@@ -2,12 +2,14 @@
 """Equalizer core unit vectors from the reference model."""
 
 import argparse
+import dataclasses
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 from model.equalizer import MAIN_TAP, OUTPUT_DELAY, ChannelEqualizer, FF_TAPS, LANE_TAPS  # noqa: E402
+from model.signal import REFERENCE  # noqa: E402
 from model.streams import Link  # noqa: E402
 
 CHANNELS = 4
@@ -128,7 +130,7 @@ def pairs_of(words):
 
 def apply(channel, kind, value):
     if kind == CTRL:
-        channel.ctrl = value & 0x7
+        channel.ctrl = value & 0xF
     elif kind == STEP:
         channel.step = value & 0xFFFF
     elif kind == LOCK:
@@ -140,6 +142,10 @@ def apply(channel, kind, value):
         channel.flush()
     elif kind == RESET_POINT:
         channel.core_reset()
+
+
+def reference(link):
+    return dataclasses.replace(link, formats=(REFERENCE,))
 
 
 def end_run(outputs, run_start):
@@ -165,7 +171,7 @@ def run_case(name, lanes, links, events, post, folder):
               for kind, chan, at, value in events]
 
     # Join the streams around the reset, with the events that the bench needs
-    streams = {chan: list(pairs_of(links[chan].build().words())) if chan in links else []
+    streams = {chan: list(pairs_of(reference(links[chan]).build().words())) if chan in links else []
                for chan in range(CHANNELS)}
     if post is not None:
         kind, post_links, post_events = post
@@ -179,7 +185,7 @@ def run_case(name, lanes, links, events, post, folder):
             events.append((kind_, chan, len(streams[chan]) + at, value))
         for chan in range(CHANNELS):
             if chan in post_links:
-                streams[chan] += list(pairs_of(post_links[chan].build().words()))
+                streams[chan] += list(pairs_of(reference(post_links[chan]).build().words()))
 
     counts = []
     status = []
@@ -201,7 +207,7 @@ def run_case(name, lanes, links, events, post, folder):
             record = channel.run_pass(a_sample, b_sample, field_mark)
             passes.append(f"{record.y & 0xFFF:03x}{record.decision & 0xF:x}")
             if record.output is not None:
-                outputs.append(f"{record.output:x}")
+                outputs.append(f"{record.output & 0xF:x}")
             trace.append(f"{index} s={record.s} pos={record.position} y={record.y} ds={record.ds} "
                          f"decision={record.decision} mode={record.mode} error={record.error} "
                          f"metric={record.metric} locked={int(record.locked)} early={record.early} "
