@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .block import CHANNELS, CTRL_BASE, FB_STRIDE, FB_WINDOW, FF_STRIDE, FF_WINDOW, Block
-from .equalizer import CURSOR_DELAY, FB_LANES, FF_TAPS, LANE_TAPS, MAIN_TAP, OUTPUT_DELAY, UNITY
+from .equalizer import FB_LANES, FF_TAPS, LANE_TAPS, MAIN_TAP, OUTPUT_DELAY, UNITY
 from .schedule import pass_order, symbol_rate_msps
 from .signal import BROADCAST, PHASES, REFERENCE
 from .streams import Link
