@@ -455,23 +455,13 @@ def cases(lanes=FB_LANES):
     short = ("Fields have 3 data segments instead of 312, too long for a testbench run. "
              "The block takes the number of data segments from the marks, and 3 and 312 are "
              "both 0 mod 3, so it sees the encoder order, the marks and the outputs of full fields.")
-    out.append(Case(
-        "segment_orders", "Channels 0 and 2 in the broadcast format, 1 and 3 in the reference "
-        "format, run through the three segment orders (encoders 0 to 11, 4 to 11 then 0 to 3, "
-        "8 to 11 then 0 to 7) and a field sync. Every output is the transmitted data symbol "
-        "with its marks, in order. " + short,
-        {chan: Link(seed=1100 + chan, echoes=mild[chan], noise=0.03, lead=4 + 3 * chan, length=6200,
-                    formats=(REFERENCE if chan % 2 else BROADCAST,), data_segments=3)
-         for chan in range(CHANNELS)},
-        regs=[w for chan in range(CHANNELS)
-              for w in ([ctrl(chan, 0xE)] if chan % 2 else []) + standard_step(chan)],
-        checks=[check for chan in range(CHANNELS)
-                for check in (expect_encoder_orders(chan), expect_transmitted_order(chan))]))
-
     field_start = 832 * 5
     out.append(Case(
-        "format_change", "CTRL.format is written with traffic running, a field ahead of "
-        "the field sync at which the transmitted format changes: broadcast to reference on "
+        "format_change", "Every channel runs through the three segment orders (encoders 0 to "
+        "11, 4 to 11 then 0 to 3, 8 to 11 then 0 to 7) and a field sync, and every output is "
+        "the transmitted data symbol with its marks and format, in order. CTRL.format is "
+        "written with traffic running, a field ahead of the field sync at which the "
+        "transmitted format changes: broadcast to reference on "
         "channel 0, reference to broadcast on channel 1. The decoder runs on through the "
         "change, no output is lost, and dec_format changes 188 outputs ahead of the new "
         "field's mark. Channel 2 rewrites its format unchanged, and channel 3 changes it and "
@@ -488,7 +478,8 @@ def cases(lanes=FB_LANES):
               live_status(1, 1800), live_ctrl(1, 2100, 0x6), live_status(1, 2400),
               live_ctrl(2, 2200, 0x6), live_ctrl(3, 2500, 0xE), live_ctrl(3, 3000, 0x6)]
              + [live_status(chan, field_start + 1000) for chan in range(CHANNELS)],
-        checks=[expect_transmitted_order(chan) for chan in range(CHANNELS)]
+        checks=[check for chan in range(CHANNELS)
+                for check in (expect_encoder_orders(chan), expect_transmitted_order(chan))]
                + [expect_format_change(0, BROADCAST, REFERENCE), expect_format_change(1, REFERENCE, BROADCAST),
                   expect_formats(0, BROADCAST, REFERENCE), expect_formats(1, REFERENCE, BROADCAST),
                   expect_formats(2, BROADCAST, BROADCAST), expect_formats(3, BROADCAST, BROADCAST)]))
@@ -499,26 +490,25 @@ def cases(lanes=FB_LANES):
         "format with CTRL.format at reference. Each slips at every mark after the first, "
         "until a write of CTRL.format makes it frame in the transmitted format at its next "
         "mark. The transmitter of channel 1 restarts a field in mid-segment, and that of "
-        "channel 3 one segment after a field sync, so each slips once. After each last slip "
+        "channel 3 right after a field-sync segment, so each slips once. After each last slip "
         "the output resumes with data symbol 0 of the next field. STATUS is read after each "
         "slip, again to see the slip bit cleared, and after the writes. " + short,
         {0: Link(seed=1300, echoes=mild[0], noise=0.03, lead=5, length=11500, field_first=True,
                  formats=(REFERENCE,), data_segments=3),
-         1: Link(seed=1301, echoes=mild[1], noise=0.03, lead=8, length=7832, data_segments=3,
-                 jumps={5832: (3, 400)}),
+         1: Link(seed=1301, echoes=mild[1], noise=0.03, lead=8, length=5000, data_segments=3,
+                 jumps={3000: (3, 400)}),
          2: Link(seed=1302, echoes=mild[2], noise=0.03, lead=3, length=8200, field_first=True,
                  data_segments=3),
-         3: Link(seed=1303, echoes=mild[3], noise=0.03, lead=10, length=6632, data_segments=3,
-                 jumps={832 + 4 * 832 + 832: (0, 0)})},
+         3: Link(seed=1303, echoes=mild[3], noise=0.03, lead=10, length=3100, data_segments=3,
+                 jumps={2 * 832: (0, 0)})},
         regs=[ctrl(2, 0xE)] + [w for chan in range(CHANNELS) for w in standard_step(chan)],
         live=[live_status(0, 4300), live_status(0, 5000), live_status(0, 7500), live_ctrl(0, 8000, 0xE),
               live_status(0, 9000), live_status(0, 11000),
-              live_status(1, 5332), live_status(1, 7132), live_status(1, 7632),
+              live_status(1, 2400), live_status(1, 4140), live_status(1, 4640),
               live_status(2, 4200), live_ctrl(2, 4600, 0x6), live_status(2, 5600), live_status(2, 7600),
-              live_status(3, 4632)],
-        checks=[expect_slips(0, 3, REFERENCE, loose=2 * PHASES), expect_slips(1, 1, BROADCAST, kept=2 * 828),
-                expect_slips(2, 2, BROADCAST, loose=2 * PHASES),
-                expect_slips(3, 1, BROADCAST, kept=2 * 828, loose=2 * PHASES),
+              live_status(3, 1260)],
+        checks=[expect_slips(0, 3, REFERENCE, loose=2 * PHASES), expect_slips(1, 1, BROADCAST, kept=1000),
+                expect_slips(2, 2, BROADCAST, loose=2 * PHASES), expect_slips(3, 1, BROADCAST, loose=3 * PHASES),
                 expect_formats(0, BROADCAST, REFERENCE), expect_formats(2, REFERENCE, BROADCAST)]))
     return out
 

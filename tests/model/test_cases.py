@@ -34,7 +34,7 @@ class CaseFilesTest(unittest.TestCase):
 
     def test_formats(self):
         names = self.case_names()
-        self.assertEqual(len(names), 15)
+        self.assertEqual(len(names), 14)
         for name in names:
             folder = os.path.join(self.folder.name, name)
             for file_name in os.listdir(folder):
