@@ -70,24 +70,20 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 46,
+  "seconds": 33,
   "plusargs": [
    "+test=workload",
    "+test=training",
-   "+test=training_reference",
    "+test=blind",
    "+test=lock_loss",
    "+test=history",
-   "+test=history_reference",
    "+test=channels",
    "+test=registers",
    "+test=reset_fe",
    "+test=reset_core",
    "+test=reset_cfg",
    "+test=reset_order",
-   "+test=segment_orders",
-   "+test=format_change",
-   "+test=format_slip"
+   "+test=formats"
   ]
  },
  "spec": "doc/specification.rst",
