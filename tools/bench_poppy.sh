@@ -12,8 +12,8 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench/poppy}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload training training_reference blind lock_loss history history_reference channels registers
-         reset_fe reset_core reset_cfg reset_order segment_orders format_change format_slip)
+  tests=(workload training blind lock_loss history channels registers reset_fe reset_core reset_cfg reset_order
+         formats)
 fi
 mkdir -p "$build"
 tests/bench/sources.sh > "$build/sources.f"
