@@ -3,7 +3,9 @@ Mutants and coverage
 
 The figures come from ``signoff run signoff/mammoth_dfe.toml --only mutants,coverage`` with
 signoff 1.6d on the working tree after 9ca07b7, with the default draw of mutants. The eleven
-testbench runs are the only bench.
+testbench runs are the only bench. The last column comes from
+``--only design,bench,coverage,mutants`` on the RTL with format changes without loss, slips and
+``dec_format``, and the twelve runs of the testbench that checks them (below).
 
 Unmutated runs
 --------------
@@ -86,19 +88,39 @@ No.  Mutant                                       Reason
                                                   with and without the mutant.
 ==== ============================================ ==================================================
 
+Format changes and slips
+------------------------
+
+The specification now changes the segment format at the field-sync segment without a reframe,
+frames a channel afresh at a field-sync mark that falls off a segment boundary (STATUS.slip), and
+adds ``dec_format``. The testbench compares ``dec_format`` with every decision and the slip bit in
+every STATUS read. ``format_change`` expects every output of two channels that change format in
+each direction, and ``format_slip`` has two channels that receive the other format than
+CTRL.format and slip at every mark until a write corrects them, and two whose transmitter
+restarts a field in mid-segment or right after a field-sync segment.
+
+Sign-off allows twelve runs of 40 s together, so ``training``, ``history`` and ``formats`` now run
+two cases each, and ``format_change`` took over the checks of ``segment_orders``. The twelve runs
+took 38.1 s of processor time in this sign-off run, four at a time, and 31.9 s one at a time.
+
+The same three control mutants survive, under new numbers: 92, 106 (105 before) and 108 (107
+before, now at ``channel_context.sv:314``). The reasons below still hold for the RTL as it
+stands. Mutant 110 was not drawn this time. ``state == SPLIT`` stuck at 1 in
+``coefficient_access`` was again proved equivalent in both draws.
+
 Results
 -------
 
-================================= ================ ================ ================
-Figure                            First run        RTL fixed        Tests added
-================================= ================ ================ ================
-Unmutated runs that pass          9 of 11          11 of 11         11 of 11
-Mutants caught, all (bar 26)      not drawn        30 of 30         30 of 30
-Mutants caught, control (bar 14)  not drawn        15 of 20         16 of 20
-Lines                             99.37%           99.37%           99.37%
-Branches                          98.91%           98.91%           98.91%
-Processor time of the runs        not measured     16.7 s           18.0 s
-================================= ================ ================ ================
+================================= ============= ============= ============= ================
+Figure                            First run     RTL fixed     Tests added   Format changes
+================================= ============= ============= ============= ================
+Unmutated runs that pass          9 of 11       11 of 11      11 of 11      12 of 12
+Mutants caught, all (bar 26)      not drawn     30 of 30      30 of 30      30 of 30
+Mutants caught, control (bar 14)  not drawn     15 of 20      16 of 20      17 of 20
+Lines                             99.37%        99.37%        99.37%        99.43%
+Branches                          98.91%        98.91%        98.91%        99.03%
+Processor time of the runs        not measured  16.7 s        18.0 s        38.1 s
+================================= ============= ============= ============= ================
 
 One mutant in each draw was proved equivalent and replaced (``state == SPLIT`` stuck at 1 in
 ``coefficient_access``). The lines not reached are the positive saturation of a feedback
