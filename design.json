@@ -70,7 +70,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 14,
+  "seconds": 33,
   "plusargs": [
    "+test=workload",
    "+test=training",
@@ -82,7 +82,8 @@
    "+test=reset_fe",
    "+test=reset_core",
    "+test=reset_cfg",
-   "+test=reset_order"
+   "+test=reset_order",
+   "+test=formats"
   ]
  },
  "spec": "doc/specification.rst",
