@@ -135,8 +135,9 @@ which the block now decodes by default, and are fixed with it.
      - A reorder buffer of 12 entries a channel releases the final
        decisions 188 data symbols behind the step, in transmitted order in
        both formats.
-     - ``segment_orders`` run (all three segment orders and a field sync,
-       every decision and mark compared in order)
+     - ``formats`` run (``format_change`` case: all three segment orders,
+       field syncs and format changes, every decision, mark and
+       ``dec_format`` compared in order)
    * - 3
      - A reset that asserts just before a clock edge drops ``dec_valid``,
        ``reg_ack`` or ``rx_ready`` inside the setup window of running logic
@@ -200,8 +201,8 @@ out right. Eight findings held and are fixed.
      - The decoder keeps running across a change. The mark's pass still
        sets the position in the old format, and the new one applies from
        the field-sync segment on, so no symbol is lost.
-     - ``format_change`` run (every decision and mark compared in order
-       across changes in both directions)
+     - ``formats`` run (``format_change`` case: every decision and mark
+       compared in order across changes in both directions)
    * - 2
      - A field-sync mark at an unexpected position (a slip, or a signal in
        the other format) moved the position silently, which skipped 1,248
@@ -210,7 +211,8 @@ out right. Eight findings held and are fixed.
      - A mark must fall at symbol L - 24 of a data segment. Elsewhere it
        frames the channel afresh, stops the output until data symbol 0 of
        the next field, and sets STATUS.slip.
-     - ``format_change`` run, channel in the wrong format
+     - ``formats`` run (``format_slip`` case: a channel in the wrong format
+       and a field restarted mid-segment)
    * - 3
      - The table of taps on uncorrected slicer decisions was wrong in data
        segment 0, whose far taps reach the field-sync segment's unknown
@@ -233,16 +235,16 @@ out right. Eight findings held and are fixed.
      - moderate
      - The pass of the marked pair reads it at its issue, like the other
        CTRL fields.
-     - ``format_change`` run, with the write well ahead of the mark. The
-       write in the issue cycle itself is not simulated.
+     - ``formats`` run, with the write well ahead of the mark. The write in
+       the issue cycle itself is not simulated.
    * - 6
      - The outer deinterleaver could not tell the segment length after a
        change from the ``dec_`` bus.
      - serious
      - New output ``dec_format``, the format in use, which comes with
        ``dec_field_sync`` for the field that it starts.
-     - ``format_change`` and ``segment_orders`` runs (``dec_format`` on
-       every output)
+     - ``formats`` run (``dec_format`` compared on every output of every
+       run)
    * - 7
      - STATUS.format was unspecified after reset, while unframed and after a
        reframe.
@@ -250,10 +252,10 @@ out right. Eight findings held and are fixed.
      - Broadcast after reset, kept through a flush until the next framing.
        A reframe keeps the lock state, the metric, the histories and the
        coefficients.
-     - ``format_change`` run (STATUS read before and after)
+     - ``formats`` run (STATUS read before and after)
    * - 8
      - The wait of a decision taken 180 data symbols back and the citation
        of the PN511 generator were unstated or ambiguous.
      - minor
      - Stated.
-     - ``segment_orders`` run
+     - ``formats`` run

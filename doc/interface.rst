@@ -142,11 +142,17 @@ the core carries out before the pass of the marked pair is issued takes
 effect at that mark, and a later one at the next.
 
 The block counts the data segments of a field from the marks, and checks
-only that each mark falls where a segment would start. A mark elsewhere,
+only that each mark falls where a segment would start. The encoder order
+needs a field of 312 data segments, or of any multiple of 3. After a field of
+another length the decisions of the next field's first 180 data symbols are
+not valid. Without a mark the position runs on into the next field as if the
+mark had come, and a pending format applies there. A mark elsewhere,
 such as one from a signal in the other format, frames the channel again in
 the format that CTRL.format then gives, and sets STATUS.slip. Its output stops
 and resumes with data symbol 0 of the next field, which ``dec_field_sync``
-marks. A flush (a reset) stops the output until the channel frames again.
+marks. STATUS.slip stays set until STATUS is read, through a flush too, and a
+slip in the cycle of that read stays set for the next read. A flush (a
+reset) stops the output until the channel frames again.
 Lock loss and changes of the other CTRL fields never interrupt the output.
 
 Reset
