@@ -523,9 +523,10 @@ The feedback lane count L can be set from 12 to 16. Each lane adds about 700
 standard cells, and synthesis gave 27,465 cells at L = 12, 28,796 at 14 and
 30,343 at 16, which placed as 31,966 (run 04). Every setting lies below the
 50,000 cells planned, so L = 16, the nearest, is built, and the block is
-smaller than planned. The block holds 6,530 registers, every one a scan flop.
-Synthesis infers 530 clock gates for 3,233 of them, which brings the
-synthesized count to 26,623 cells and the routed count to 30,221 (run 10).
+smaller than planned. With both segment formats the block holds 6,713
+registers, every one a scan flop. Synthesis infers 535 clock gates for 3,284
+of them, which brings the synthesized count to 26,983 cells and the routed
+count to 30,799 (run 14).
 
 Floorplan
 ---------
@@ -537,9 +538,9 @@ the keep-out, 13,054 um2, in a 1.6:1 die. That gave a die of
 155.196 x 96.930 um, which is now fixed. The floorplan script takes the die,
 the core margins (1.08 um east and west, 2.16 um south and north) and the
 keep-out from ``flow/settings/floorplan.tcl``, and it reports the utilization
-that the netlist gives. Placement, the clock trees and hold repair add buffers
-and resize cells, which brings the utilization to 57.4% after routing
-(run 10).
+that the netlist gives, 54.7% with both segment formats (run 14). Placement, the clock trees and hold repair add buffers
+and resize cells, which brings the utilization to 58.2% after routing
+(run 14).
 
 The PLL keep-out covers 8% of the die, 41.364 x 29.160 um, centred on the
 south edge. It is a hard placement blockage and a routing blockage on M1 to
@@ -639,7 +640,9 @@ tree with propagated clocks only.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``df259a1``, the last commit that changes a file
-in ``rtl/``. From then on an RTL change needs a reason from a report, a review
+The RTL was first frozen at commit ``df259a1``. The broadcast segment format
+changed it for the reasons that the third design review gives, and the RTL is
+frozen again at commit ``50223f1``, the last commit that changes a file in
+``rtl/``. From then on an RTL change needs a reason from a report, a review
 or a failing test, and the outline of 155.196 x 96.930 um is fixed, held by
 goals in the sign-off configuration.
