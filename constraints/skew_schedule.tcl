@@ -10,7 +10,7 @@
 #
 # Skew may be scheduled in three places: the coefficient read-modify-write loops, the accumulator loops
 # and the register-file clock pins. Only the clock pins have an offset. The worst slack of each place
-# comes from make skew-loops on the routed design of run 13.
+# comes from make skew-loops on the routed design of the release run, run 15.
 
 # Coefficient read-modify-write loops: no offset
 #
@@ -19,14 +19,14 @@
 # five or six cycles after the read. Every step is one cycle between registers. The two macro ends take
 # the clock pins' offset, which gives the read step 30 ps of setup and takes 30 ps from the write-back,
 # and both keep over 500 ps. The lane registers need no offset, since every step meets at both corners.
-# The step that is tightest for setup, the update adder, is also short of hold margin (+22.9 ps at FF),
-# so a later clock at coef_write_q would only trade one for the other. Worst slack: setup +40.7 ps at
-# SS (update adder), hold +12.1 ps at FF (delay registers).
+# The step that is tightest for setup, the update adder, is also short of hold margin (+19.5 ps at FF),
+# so a later clock at coef_write_q would only trade one for the other. Worst slack: setup +35.8 ps at
+# SS (update adder), hold +12.4 ps at FF (delay registers).
 
 # Accumulator loops: no offset
 #
 # Each lane sum (sum_q) adds to its own value every cycle. Launch and capture are the same registers, so
-# any offset cancels. Worst slack: setup +84.1 ps at SS, hold +40.3 ps at FF.
+# any offset cancels. Worst slack: setup +73.5 ps at SS, hold +39.3 ps at FF.
 
 # Register-file clock pins: -30 ps
 #
@@ -35,7 +35,7 @@
 # slack to the same-cycle read. An offset made of buffer delay shrinks to about 55% at FF. The written
 # value is therefore -30 ps, aimed at about -36 ps at SS and -20 ps at FF, because a value of -50 ps
 # leaves too little of the 15 ps realization window at both corners. Worst slack of the paths into and
-# out of the macros: setup +181.8 ps at SS, hold +18.4 ps at FF.
+# out of the macros: setup +147.6 ps at SS, hold +17.2 ps at FF.
 set skew_schedule {
     macro_clocks {
         offset_ps -30

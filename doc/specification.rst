@@ -600,15 +600,15 @@ groups within 80 ps.
 
 Skew may be scheduled in three places, and ``constraints/skew_schedule.tcl``
 gives the offset of each with its reason. The worst slack in the table comes
-from ``make skew-loops`` on the routed design of run 13, with extracted wires
-and propagated clocks.
+from ``make skew-loops`` on the routed design of the release run (run 15),
+with extracted wires and propagated clocks.
 
 ================================== ======== ============ ==========
 Place                              Offset   Setup at SS  Hold at FF
 ================================== ======== ============ ==========
-Coefficient read-modify-write loop none     +40.7 ps     +12.1 ps
-Accumulator loop                   none     +84.1 ps     +40.3 ps
-Register-file clock pins           -30 ps   +181.8 ps    +18.4 ps
+Coefficient read-modify-write loop none     +35.8 ps     +12.4 ps
+Accumulator loop                   none     +73.5 ps     +39.3 ps
+Register-file clock pins           -30 ps   +147.6 ps    +17.2 ps
 ================================== ======== ============ ==========
 
 A coefficient goes from the macro's read register to the lane, through two
@@ -617,7 +617,7 @@ pins five or six cycles after the read, one register step a cycle. Its two
 macro ends take the clock pins' offset, which moves 30 ps of setup from the
 write-back to the read, and both keep over 500 ps. Every step between lane
 registers meets at both corners, and the update adder, which is tightest for
-setup, has only 22.9 ps of hold at FF, so an offset inside the lane would only
+setup, has only 19.5 ps of hold at FF, so an offset inside the lane would only
 trade one for the other. A lane accumulator adds to its own value every
 cycle, so it launches and captures at the same registers and any offset
 cancels.
