@@ -2,7 +2,7 @@ Mammoth-DFE hand-off views
 ==========================
 
 ``mammoth_dfe`` goes to the chip as a hard block of 155.196 x 96.930 um in
-ASAP7, routed on M1 to M7 and fed through its M7 straps. These views describe
+ASAP7, routed on M2 to M7 and fed through its M7 straps. These views describe
 the signed-off layout to the chip's floorplan, router, timer and physical
 checks. ``make handoff`` writes them into ``build/handoff/`` from the final
 layout in ``build/flow/``, which it builds first where needed, and

@@ -13,3 +13,4 @@ run,design,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_pct,die
 12,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26623,30233,6530,4.5,57.4,155.2 x 96.9,48.8,0.0,9.0,0,0,4931.8,12_v0_marker_cause.rst
 13,rtl/files.f FB_LANES=16 with clock gates,signoff (slack),26623,29989,6530,7.5,57.2,155.2 x 96.9,44.3,0.0,9.1,0,2,4898.8,13_scheduled_latency.rst
 14,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26983,30799,6713,8.0,58.2,155.2 x 96.9,40.1,0.0,9.4,0,0,5028.8,14_broadcast_format.rst
+15,rtl/files.f FB_LANES=16 with clock gates,signoff (release),26983,30799,6713,8.0,58.2,155.2 x 96.9,40.1,0.0,9.4,0,0,5028.8,15_release.rst
