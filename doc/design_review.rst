@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, and again
 later from the plan alone. Every finding below has its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named by their ``+test=`` value, and layout runs by their
-number in ``runs/``.
+number in ``runs/``. Every testbench run and check named below passed in the
+release run, run 15 on commit ``0ffc684``.
 
 First review
 ------------
@@ -65,7 +66,7 @@ First review
        15 ps of its written value at both SS and FF.
      - serious
      - Superseded by case 6 of the second review.
-     - clock report of run 11: -37.9 ps at SS and -25.6 ps at FF
+     - clock report of run 15: -41.0 ps at SS and -27.6 ps at FF
    * - 7
      - A hand-built H-tree does not balance gated branches (84 ps of skew
        against 80 ps allowed).
@@ -73,15 +74,15 @@ First review
      - A placed trunk to the die centre, with the tree builder below it.
        A clock gate shared by far-apart registers is cloned, so that the
        tree builder balances both parts.
-     - clock report of run 11: core_clk skew 19.9 ps at SS and 14.8 ps at
-       FF, insertion delay 218.6 ps at SS
+     - clock report of run 15: core_clk skew 23.0 ps at SS and 14.6 ps at
+       FF, insertion delay 227.5 ps at SS
    * - 8
      - The IR analysis adds 1.5 mW to about 6 mW of macro clock power, so a
        single stripe over a macro drops about half the budget.
      - moderate
      - The grid is sized for 7.5 mW a macro with fine M5 stripes over each
        macro, and idle macro clocks are gated.
-     - sign-off IR check of run 11: 0.82% on VDD and 0.72% on VSS
+     - sign-off IR check of run 15: 0.75% on VDD and 0.81% on VSS
    * - 9
      - The first floorplan stacked three macros in a 105 um column and
        faced one bank's pins into another.
@@ -168,8 +169,8 @@ which the block now decodes by default, and are fixed with it.
      - serious
      - The offset is written at -30 ps, which allows -27.3 to -45 ps at SS.
        The tree aims at about -36 ps.
-     - clock report of run 11: pins from -40.1 to -35.0 ps at SS and from
-       -26.9 to -24.2 ps at FF
+     - clock report of run 15: pins from -42.8 to -38.5 ps at SS and from
+       -28.7 to -26.5 ps at FF
 
 Third review
 ------------
