@@ -1,7 +1,19 @@
 # Mammoth-DFE build
 
 THREADS ?= 8
-FLOW_DIR := build/flow
+
+# Speed grade: 1125 (1.125 GHz, release 1.0) or 1250 (1.25 GHz). Each grade has its own sign-off
+# configuration, design description and build folders, and its core_clk period stands in its design
+# description alone.
+GRADE ?= 1125
+GRADES := 1125 1250
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
+CONFIG := signoff/mammoth_dfe$(GRADE_SUFFIX).toml
+DESIGN_DESCRIPTION := design$(GRADE_SUFFIX).json
+FLOW_DIR := build/flow$(GRADE_SUFFIX)
 STAMPS := $(FLOW_DIR)/stamps
 RTL_LIST ?= rtl/files.f
 RTL_PATHS = $(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null)
@@ -17,7 +29,8 @@ FLOW_SDC := constraints/clocks.sdc constraints/environment.sdc constraints/rx_bu
 LAYOUT_SDC := $(FLOW_SDC) constraints/scheduled_latency.sdc
 
 SETTINGS := $(wildcard flow/settings/*.tcl)
-LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(LAYOUT_SDC) constraints/skew_schedule.tcl
+LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(LAYOUT_SDC) constraints/skew_schedule.tcl \
+    constraints/grade_period.tcl $(DESIGN_DESCRIPTION)
 
 NETLIST := $(FLOW_DIR)/synth/mammoth_dfe.v
 FLOORPLAN := $(FLOW_DIR)/floorplan.def
@@ -32,19 +45,35 @@ include mk/verify.mk
 include mk/scan.mk
 include mk/handoff.mk
 
-export FLOW_DIR THREADS
+export FLOW_DIR THREADS DESIGN_DESCRIPTION GRADE
 export SDC_FILES := $(LAYOUT_SDC)
 
 .DELETE_ON_ERROR:
 
 all: place
 
+# Design description of the 1.25 GHz grade, from the base description and the grade's locked limits
+grades:
+	python3 scripts/grade.py design design.json signoff/mammoth_dfe_1250.limits.toml design_1250.json
+
+# Each description against its grade's limits, and one against the other grade's, which must fail
+grades-check:
+	python3 scripts/grade.py design design.json signoff/mammoth_dfe.limits.toml design.json --check
+	python3 scripts/grade.py design design.json signoff/mammoth_dfe_1250.limits.toml design_1250.json --check
+	@if python3 scripts/grade.py design design.json signoff/mammoth_dfe.limits.toml design_1250.json --check; then \
+	    echo "grades-check: the 1.25 GHz description passed against the 1.125 GHz limits"; exit 1; \
+	else \
+	    echo "grades-check: the 1.25 GHz description failed against the 1.125 GHz limits, as it must"; \
+	fi
+
+.PHONY: grades grades-check
+
 # Synthesis
 synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
 	@scripts/stamp.py $@ --text "FB_LANES=$(FB_LANES)" $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPTS) \
-	    flow/settings/platform.tcl flow/settings/synth.tcl
+	    flow/settings/platform.tcl flow/settings/synth.tcl constraints/grade_period.tcl $(DESIGN_DESCRIPTION)
 
 $(NETLIST): $(STAMPS)/synth
 	@echo "synth: $(words $(RTL_FILES)) files from $(RTL_LIST), log in $(FLOW_DIR)/synth.log"
@@ -175,6 +204,16 @@ skew-loops: $(FINAL_DEF)
 
 .PHONY: skew-loops
 
+# Worst setup slack and failing endpoints of each path group at SS, on a saved stage
+GROUP_SLACK_STAGE ?= place
+
+group-slack:
+	@START_DB=$(FLOW_DIR)/$(GROUP_SLACK_STAGE).odb GROUP_SLACK_STAGE=$(GROUP_SLACK_STAGE) $(LAYOUT) scripts/group_slack.tcl \
+	    > $(FLOW_DIR)/group_slack_$(GROUP_SLACK_STAGE).log 2>&1 || { tail -20 $(FLOW_DIR)/group_slack_$(GROUP_SLACK_STAGE).log; exit 1; }
+	@grep '^group slack:' $(FLOW_DIR)/group_slack_$(GROUP_SLACK_STAGE).log
+
+.PHONY: group-slack
+
 # The report on the placed design, which has no clock tree, must fail
 clock-report-check: $(PLACED)
 	@if $(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FLOW_DIR)/place.odb; then \
@@ -207,24 +246,37 @@ SIGNOFF_JOBS ?= 4
 
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/mammoth_dfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in scan-shift four-state-netlist clock-report check-v0 handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# The flow that CI runs on every landing
+# The flow that CI runs on every landing. CI takes the 1.25 GHz grade through placement, because both
+# grades share the RTL and every flow script, and the faster grade shows a timing or constraint fault
+# first. The bench runs at the period of each grade.
+CI_GRADE := 1250
+
+ci: grades-check ci-verify
+	@$(MAKE) --no-print-directory ci-signoff GRADE=1125
+	@$(MAKE) --no-print-directory ci-bench GRADE=1250
+	@$(MAKE) --no-print-directory ci-layout GRADE=$(CI_GRADE)
+
+ci-layout: ci-flow equivalence early check-floorplan ci-scan-shift
+
 ci-flow: place
 	@echo "ci-flow: passed, setup at SS in $(FLOW_DIR)/reports/place_setup.rpt"
 
 ci-signoff:
-	signoff run signoff/mammoth_dfe.toml --only lock,design,bench,coverage,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench
 
 # Shift through the chains of the placed netlist, which are stitched after global placement
 ci-scan-shift: $(PLACED)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/place.v
 
-ci: ci-verify ci-signoff ci-flow equivalence early check-floorplan ci-scan-shift
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACED)
@@ -233,7 +285,7 @@ equivalence: $(PLACED)
 
 # Sign-off's early checks on the placed design
 early: $(PLACED)
-	signoff run signoff/mammoth_dfe.toml --early $(PLACED)
+	signoff run $(CONFIG) --early $(PLACED)
 
 # Floorplan and scan targets on the placed design, and the checker on a faulty copy
 check-floorplan: $(PLACED)
@@ -253,4 +305,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check check-v0 pictures signoff ci-flow ci-signoff ci-scan-shift ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check check-v0 pictures signoff ci-flow ci-signoff ci-bench ci-layout ci-scan-shift ci equivalence early check-floorplan picture FORCE

@@ -1,12 +1,14 @@
 # Clocks and test modes
 
+source constraints/grade_period.tcl
+
 # Set the clocks of the mode
 if {$sdc_mode eq "shift"} {
     set core_period 10000.0
     set fe_period 10000.0
     set cfg_period 10000.0
 } else {
-    set core_period 888.8
+    set core_period $core_func_period
     set fe_period 5807.0
     set cfg_period 10000.0
 }

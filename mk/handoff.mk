@@ -1,8 +1,8 @@
 # Hand-off views of the routed block
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(FLOW_DIR)/handoff
-HANDOFF_CONFIG := signoff/mammoth_dfe.toml
+HANDOFF_CONFIG := $(CONFIG)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 

@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
-SCAN_DIR ?= build/scan_shift
+SCAN_DIR ?= build/scan_shift$(GRADE_SUFFIX)
 
 # The final netlist is written beside the final DEF
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def

@@ -40,10 +40,10 @@ four-state:
 
 # Four-state reset check on the final netlist, with the cell models that the scan shift run writes
 four-state-netlist: scan-shift
-	@mkdir -p build/four_state_netlist
-	@{ echo $(SCAN_DIR)/run/cells.v; ls rtl/models/*.sv; echo $(FLOW_DIR)/final.v; } > build/four_state_netlist/files.f
-	@$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=build/four_state_netlist/files.f \
-	    FOUR_STATE_ARGS=-nospecify FOUR_STATE_BUILD=build/four_state_netlist
+	@mkdir -p build/four_state_netlist$(GRADE_SUFFIX)
+	@{ echo $(SCAN_DIR)/run/cells.v; ls rtl/models/*.sv; echo $(FLOW_DIR)/final.v; } > build/four_state_netlist$(GRADE_SUFFIX)/files.f
+	@$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=build/four_state_netlist$(GRADE_SUFFIX)/files.f \
+	    FOUR_STATE_ARGS=-nospecify FOUR_STATE_BUILD=build/four_state_netlist$(GRADE_SUFFIX)
 
 # Test cases from the reference model
 cases:

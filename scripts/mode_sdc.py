@@ -21,8 +21,10 @@ def main():
         sys.exit(f"mode_sdc: {config_path} has no mode {mode_name} (modes: {', '.join(modes)})")
     mode = modes[mode_name]
 
+    # Give each variable as Tcl and as environment, as the sign-off does
     for name, value in mode.get("vars", {}).items():
         print(f"set {name} {tcl_word(value)}")
+        print(f"set ::env({name}) {tcl_word(value)}")
     print("set mode_sdc_files [list " + " ".join(tcl_word(path) for path in mode["sdc"]) + "]")
 
 

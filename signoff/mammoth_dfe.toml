@@ -1,10 +1,14 @@
 include = "signoff/mammoth_dfe.limits.toml"
 design = "design.json"
 
+# Layout folder, which -D flow=FOLDER moves to another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mammoth_dfe.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/mammoth_dfe.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # Functional mode: scan_en held at 0, which the layout flow leaves free
 [[mode]]
@@ -20,7 +24,7 @@ sdc = [
     "constraints/resets.sdc",
     "constraints/crossings.sdc",
 ]
-vars = { sdc_mode = "func" }
+vars = { sdc_mode = "func", DESIGN_DESCRIPTION = "design.json" }
 
 # Scan shift at 100 MHz on every clock
 [[mode]]
@@ -35,14 +39,14 @@ sdc = [
     "constraints/resets.sdc",
     "constraints/crossings.sdc",
 ]
-vars = { sdc_mode = "shift" }
+vars = { sdc_mode = "shift", DESIGN_DESCRIPTION = "design.json" }
 
 # Scan ports in functional mode, where the chains carry no data: 40% of the core_clk period
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.3555]
-output_ns = [0.0, 0.3555]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

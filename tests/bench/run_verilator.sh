@@ -17,6 +17,11 @@ if [ ${#tests[@]} -eq 0 ]; then
 fi
 sources=$(tests/bench/sources.sh)
 
+# Take the core_clk period of the grade
+design=${DESIGN_DESCRIPTION:-design.json}
+period=$(python3 scripts/grade.py period "$design")
+echo "run_verilator: core_clk at $period ns from $design"
+
 # Build with the options of the sign-off runs
 echo "run_verilator: building in $build"
 mkdir -p "$build"
@@ -37,7 +42,7 @@ total=0
 for test in "${tests[@]}"; do
   log="$build/run.$test.log"
   # shellcheck disable=SC2086
-  "$build/bench" +verilator+seed+1 +test="$test" ${BENCH_ARGS:-} +period_ns=0.8888 > "$log" 2>&1 || true
+  "$build/bench" +verilator+seed+1 +test="$test" ${BENCH_ARGS:-} +period_ns="$period" > "$log" 2>&1 || true
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   total=$(echo "$total + ${cpu:-0}" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)

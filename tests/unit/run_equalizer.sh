@@ -24,6 +24,9 @@ for file in $core_files $other_files; do
     fi
 done
 
+# Take the core_clk period of the grade
+period=$(python3 scripts/grade.py period "${DESIGN_DESCRIPTION:-design.json}")
+
 # Write the vectors from the model
 echo "run_equalizer: writing vectors of $length symbols a channel"
 python3 tests/unit/equalizer_passes.py --out "$build/cases" --length "$length" --only $cases
@@ -59,7 +62,7 @@ for name in $cases; do
         *) args="" ;;
     esac
     echo "run_equalizer: running $name"
-    "$build/lanes$lanes/Vequalizer_tb" +case="$build/cases/$name" $args +period_ns=0.8888 \
+    "$build/lanes$lanes/Vequalizer_tb" +case="$build/cases/$name" $args +period_ns="$period" \
         > "$build/$name.log" 2>&1 || true
     grep -v '^equalizer_tb: cycle [0-9]* channel' "$build/$name.log" | tail -n 12
     if ! grep -q '^BENCH PASS$' "$build/$name.log" || grep -q 'BENCH FAIL\|Assertion failed\|%Error' "$build/$name.log"; then

@@ -10,6 +10,9 @@ seed=${1:-1}
 build=build/unit_trellis
 context_build=build/unit_context
 
+# Take the core_clk period of the grade
+period=$(python3 scripts/grade.py period "${DESIGN_DESCRIPTION:-design.json}")
+
 # Write the vectors from the model
 python3 tests/unit/trellis_vectors.py --seed "$seed" --out tests/cases/unit_trellis --field-check
 
@@ -44,7 +47,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps --x-assign unique --x-i
 # Run each and require the pass line
 failed=0
 echo "run_trellis_decoder: running the decoder"
-"$build/Vtrellis_decoder_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +period_ns=0.8888 > "$build/run.log" 2>&1 || true
+"$build/Vtrellis_decoder_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +period_ns="$period" > "$build/run.log" 2>&1 || true
 cat "$build/run.log"
 if ! grep -q '^BENCH PASS$' "$build/run.log" || grep -q 'BENCH FAIL\|Assertion failed\|%Error' "$build/run.log"; then
     echo "run_trellis_decoder: decoder FAILED" >&2
