@@ -18,13 +18,18 @@ fi
 mkdir -p "$build"
 tests/bench/sources.sh > "$build/sources.f"
 
+# Take the core_clk period of the grade
+design=${DESIGN_DESCRIPTION:-design.json}
+period=$(python3 scripts/grade.py period "$design")
+echo "bench_poppy: core_clk at $period ns from $design"
+
 failed=0
 for test in "${tests[@]}"; do
   log="$build/run.$test.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   poppy sim -f "$build/sources.f" --top mammoth_dfe_tb --seed "${BENCH_SEED:-1}" --threads 1 \
-    +test="$test" ${BENCH_ARGS:-} +period_ns=0.8888 > "$log" 2>&1 || true
+    +test="$test" ${BENCH_ARGS:-} +period_ns="$period" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
   printf '%-12s %6.1f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"

@@ -33,9 +33,15 @@ set_design_rules -same_polarity
 set_layout_estimate -figures [list leak_price $slvt_leak_price]
 
 # Read the functional constraints
+# The clock file reads the period from the design description in the project root, and the port
+# files source the sign-off helper
 set sdc_mode func
+set sdc_dirs [list [pwd] /opt/signoff]
 foreach sdc $sdc_files {
-    read_sdc -read_dir /opt/signoff $sdc
+    if {[llength $sdc_dirs] > 0} {
+        set sdc_dirs [lassign $sdc_dirs sdc_dir]
+    }
+    read_sdc -read_dir $sdc_dir $sdc
 }
 
 # Gate register clocks by their enables

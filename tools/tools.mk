@@ -18,7 +18,7 @@ CHECK_LOG := tools/check_log.sh
 # outputs are taken off both sides, and scan_en is held at 0.
 EQUIV_TOOL := eqcheck
 EQUIV_BUDGET_S ?= 1200
-EQUIV_DIR = $(realpath build)/flow/eqcheck
+EQUIV_DIR = $(realpath build)/flow$(GRADE_SUFFIX)/eqcheck
 SLOW_LIBS = $(shell echo 'source flow/settings/platform.tcl; puts [concat [cell_libs SS] $$macro_libs]' | tclsh)
 
 define equiv_run
