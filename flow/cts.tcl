@@ -231,11 +231,18 @@ foreach column $columns {
 }
 puts "cts: macro clock gates in [llength $groups] column groups"
 
+# Mean register arrival at each corner
+proc register_means {} {
+    lmap corner $::corners { lindex [arrival_spread $::register_pins core_clk $corner] 0 }
+}
+
 # Offset of each group against the mean register arrival, in ps, at each corner
-proc group_offsets {groups} {
+proc group_offsets {groups {means {}}} {
+    if {![llength $means]} {
+        set means [register_means]
+    }
     set offsets {}
-    foreach corner $::corners {
-        set register_mean [lindex [arrival_spread $::register_pins core_clk $corner] 0]
+    foreach corner $::corners register_mean $means {
         foreach group $groups {
             set group_mean [lindex [arrival_spread [dict get $group pins] core_clk $corner] 0]
             dict lappend offsets [dict get $group name] [expr {$group_mean - $register_mean}]
@@ -244,11 +251,15 @@ proc group_offsets {groups} {
     return $offsets
 }
 
-# Tune each group with delay buffers until the mean of its offsets at SS and FF is near the aim. A
-# group that is late with no delay moves the whole branch one trunk node up.
+# Tune each group with delay buffers until its offset at SS is within half a delay buffer of the aim,
+# then take the size of its group buffer that lands nearest. A group that is late with no delay moves the
+# whole branch one trunk node up.
+if {[lindex $corners 0] ne "slow"} {
+    error "cts: the macro branch is tuned at SS, which must be the first corner"
+}
 set hang_nets [list core_clk_middle_out core_clk_root_out core_clk]
 set written [dict get $skew_schedule macro_clocks offset_ps]
-set aim [expr {$written + $macro_aim_shift}]
+set aim $macro_aim_slow
 set register_pins [register_clock_pins core_clk]
 proc tune_macro_branch {stage} {
     global groups hang_nets aim macro_aim_tolerance macro_delay_buffer macro_root block
@@ -262,9 +273,9 @@ proc tune_macro_branch {stage} {
         foreach group $groups {
             set name [dict get $group name]
             set both [dict get $offsets $name]
-            set centre [expr {[tcl::mathop::+ {*}$both] / [llength $both]}]
-            puts [format "cts: %s round %d, %s offset %s ps (aim %.0f), %d delay buffers" $stage $round $name \
-                [join [lmap value $both { format %.1f $value }] " / "] $aim [dict get $group delays]]
+            set centre [lindex $both 0]
+            puts [format "cts: %s round %d, %s offset %s ps (aim %.1f at SS), %d delay buffers" $stage $round \
+                $name [join [lmap value $both { format %.1f $value }] " / "] $aim [dict get $group delays]]
             if {$centre < $aim - $macro_aim_tolerance} {
                 # Free the held head for the insertion, and hold both again after it
                 set head [dict get $group head]
@@ -292,10 +303,46 @@ proc tune_macro_branch {stage} {
             continue
         }
         if {!$changed} {
-            return $round
+            break
         }
     }
+    size_macro_groups $stage
     return $round
+}
+
+# Size each group buffer for the SS offset nearest the aim. The groups share the load of the branch's root
+# buffer, so each is sized with the others as they stand, and the round is made twice.
+proc size_macro_groups {stage} {
+    global groups aim macro_group_sizes db block
+    detailed_placement
+    estimate_parasitics -placement
+    set means [register_means]
+    foreach group $groups {
+        unset_dont_touch [get_cells [dict get $group name]]
+    }
+    for {set round 0} {$round < 2} {incr round} {
+        foreach group $groups {
+            set name [dict get $group name]
+            set inst [$block findInst $name]
+            set best ""
+            foreach size $macro_group_sizes {
+                $inst swapMaster [$db findMaster $size]
+                set miss [expr {abs([lindex [dict get [group_offsets [list $group] $means] $name] 0] - $aim)}]
+                if {$best eq "" || $miss < $best_miss} {
+                    set best $size
+                    set best_miss $miss
+                }
+            }
+            $inst swapMaster [$db findMaster $best]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {name both} [group_offsets $groups] {
+        set_dont_touch [get_cells $name]
+        puts [format "cts: %s, %s sized %s, offset %s ps (aim %.1f at SS)" $stage $name \
+            [[[$block findInst $name] getMaster] getName] [join [lmap value $both { format %.1f $value }] " / "] $aim]
+    }
 }
 tune_macro_branch before
 
@@ -320,12 +367,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 
-# Tune the macro branch again, since repair moved the register arrivals, and repair hold once more if
-# it changed
-if {[tune_macro_branch after]} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
-    detailed_placement
-}
+# Tune the macro branch again, since repair moved the register arrivals, and repair hold once more
+tune_macro_branch after
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+detailed_placement
 check_placement -verbose
 
 # Report the trees and the macro offsets
@@ -358,6 +403,8 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+source flow/group_slack.tcl
+report_group_slack $flow_dir/reports cts
 source flow/summary.tcl
 write_summary $flow_dir/reports/cts_summary.txt
 check_slvt_share $flow_dir/reports/cts_summary.txt $slvt_share_limit

@@ -8,6 +8,7 @@ source flow/clock_arrivals.tcl
 set insertion_limit 350.0
 set skew_limit 80.0
 set offset_window 15.0
+set offset_margin 5.0
 set offset_bound 120.0
 set hold_buffer_limit_pct 8.0
 set slvt_limit_pct 35.0
@@ -84,6 +85,11 @@ dict for {group entry} $skew_schedule {
     row "$group offset, mean of [llength $offsets] pins (ps)" [format %.1f $mean] $window \
         [expr {abs($mean - $written) <= $offset_window}]
     row "$group offset, pins from .. to (ps)" [format "%.1f .. %.1f" $least $most] "" 1
+
+    # Keep every pin a margin inside its window, for the spread between the corners and the layouts
+    set inside [expr {$offset_window - max($most - $written, $written - $least)}]
+    row "$group offset, least distance inside the window (ps)" [format %.1f $inside] ">= $offset_margin" \
+        [expr {$inside >= $offset_margin}]
 }
 
 # Hold and the area of the hold buffers

@@ -25,17 +25,24 @@ set gate_slew_aim 50
 # gate, in um
 set gate_reach 20
 
-# Macro branch. Each column group is tuned until the mean of its SS and FF offsets lies within half a
-# delay buffer of the aim. Buffer delay shrinks to about 55% at FF, so SS lands early of the mean and
-# FF late. The aim is 4 ps earlier than the written value because routed wires made the branch about
-# 5 ps later against the registers than the placement estimate did.
+# Macro branch. Each column group is tuned at SS, first by delay buffers to within half a buffer's
+# delay of the aim, then by the size of its group buffer. Buffer delay at FF is about 0.67 of that at SS
+# (run 15: -41.0 and -27.6 ps), and one group's pins spread over about 4 ps at SS and 2 ps at FF. Every
+# pin lies 5 ps inside the 15 ps window of the written -30 ps at both corners only for an SS mean
+# between about -38 and -31.5 ps, so the routed aim is -34.5 ps. The tree aims 2.5 ps earlier, because
+# routed wires made the branch that much later against the registers than the placement estimate did
+# (run 15: -43.8 ps at the tree and -41.0 ps routed).
+set macro_aim_slow -37.0
+set macro_aim_tolerance 9
+set macro_group_sizes {
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
 set macro_gate_cell ICGx4_ASAP7_75t_L
 set macro_pin_buffer BUFx12f_ASAP7_75t_L
 set macro_root_buffer BUFx12f_ASAP7_75t_L
 set macro_group_buffer BUFx6f_ASAP7_75t_L
 set macro_delay_buffer BUFx2_ASAP7_75t_L
-set macro_aim_shift -4
-set macro_aim_tolerance 7
 set macro_group_reach 12
 
 # Repair after the tree
