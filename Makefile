@@ -29,7 +29,7 @@ FLOW_SDC := constraints/clocks.sdc constraints/environment.sdc constraints/rx_bu
 LAYOUT_SDC := $(FLOW_SDC) constraints/scheduled_latency.sdc
 
 SETTINGS := $(wildcard flow/settings/*.tcl)
-LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl $(SETTINGS) $(LAYOUT_SDC) constraints/skew_schedule.tcl \
+LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/summary.tcl flow/group_slack.tcl $(SETTINGS) $(LAYOUT_SDC) constraints/skew_schedule.tcl \
     constraints/grade_period.tcl $(DESIGN_DESCRIPTION)
 
 NETLIST := $(FLOW_DIR)/synth/mammoth_dfe.v
@@ -108,7 +108,7 @@ $(PLACED): $(STAMPS)/place
 	@START_DB=$(FLOW_DIR)/floorplan.odb $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	@$(CHECK_LOG) $(FLOW_DIR)/place.log
-	@grep -E '^(check|summary):' $(FLOW_DIR)/place.log
+	@grep -E '^(check|summary|group slack):' $(FLOW_DIR)/place.log
 
 # Clock trees, macro branch and repair at SS and FF
 cts: $(CLOCKED)
@@ -135,7 +135,7 @@ $(ROUTED): $(STAMPS)/route
 	@START_DB=$(FLOW_DIR)/cts.odb CORNERS="slow fast" $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 	@$(CHECK_LOG) $(FLOW_DIR)/route.log
-	@grep -E '^(check|summary|route):' $(FLOW_DIR)/route.log
+	@grep -E '^(check|summary|route|group slack):' $(FLOW_DIR)/route.log
 
 # Hold repair on the routed database, timed on extracted wires
 ECO_DEF := $(FLOW_DIR)/eco.def

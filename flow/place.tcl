@@ -60,6 +60,8 @@ report_checks -path_delay max -group_path_count 40 -sort_by_slack -format end -d
     > $flow_dir/reports/place_setup_ends.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
+source flow/group_slack.tcl
+report_group_slack $flow_dir/reports place
 source flow/summary.tcl
 write_summary $flow_dir/reports/place_summary.txt
 check_slvt_share $flow_dir/reports/place_summary.txt $slvt_share_limit

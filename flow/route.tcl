@@ -41,6 +41,8 @@ set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 puts [format "route: global routes, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     $setup_wns [sta::total_negative_slack -max] $hold_wns]
+source flow/group_slack.tcl
+report_group_slack $flow_dir/reports groute
 write_db $flow_dir/groute.odb
 write_def $flow_dir/groute.def
 
