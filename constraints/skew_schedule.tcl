@@ -10,7 +10,7 @@
 #
 # Skew may be scheduled in three places: the coefficient read-modify-write loops, the accumulator loops
 # and the register-file clock pins. Only the clock pins have an offset. The worst slack of each place
-# comes from make skew-loops on the routed design of the release run, run 15.
+# comes from make skew-loops on the routed designs of run 17, at 1.125 GHz and then at 1.25 GHz.
 
 # Coefficient read-modify-write loops: no offset
 #
@@ -19,23 +19,24 @@
 # five or six cycles after the read. Every step is one cycle between registers. The two macro ends take
 # the clock pins' offset, which gives the read step 30 ps of setup and takes 30 ps from the write-back,
 # and both keep over 500 ps. The lane registers need no offset, since every step meets at both corners.
-# The step that is tightest for setup, the update adder, is also short of hold margin (+19.5 ps at FF),
-# so a later clock at coef_write_q would only trade one for the other. Worst slack: setup +35.8 ps at
-# SS (update adder), hold +12.4 ps at FF (delay registers).
+# The step that is tightest for setup, the update adder, is also short of hold margin (+19.2 and
+# +20.9 ps at FF), so a later clock at coef_write_q would only trade one for the other. Worst slack:
+# setup +31.9 and +71.0 ps at SS (update adder), hold +12.2 and +12.1 ps at FF (delay registers).
 
 # Accumulator loops: no offset
 #
 # Each lane sum (sum_q) adds to its own value every cycle. Launch and capture are the same registers, so
-# any offset cancels. Worst slack: setup +73.5 ps at SS, hold +39.3 ps at FF.
+# any offset cancels. Worst slack: setup +83.3 and +70.6 ps at SS, hold +39.6 and +38.3 ps at FF.
 
 # Register-file clock pins: -30 ps
 #
 # The macros ask for 50 ps of hold at about 1,300 input pins. Clocking them early lets one buffer a pin at
 # most cover that hold time, where zero offset would break the hold-buffer area budget, and it adds
-# slack to the same-cycle read. An offset made of buffer delay shrinks to about 55% at FF. The written
-# value is therefore -30 ps, aimed at about -36 ps at SS and -20 ps at FF, because a value of -50 ps
-# leaves too little of the 15 ps realization window at both corners. Worst slack of the paths into and
-# out of the macros: setup +147.6 ps at SS, hold +17.2 ps at FF.
+# slack to the same-cycle read. An offset made of buffer delay is about 0.67 as large at FF as at SS,
+# and the pins of one column spread over about 4 ps. The written value is therefore -30 ps, and the tree
+# aims at -34.5 ps at SS, about -23 ps at FF, which keeps every pin 5 ps inside the 15 ps window at both
+# corners. A value of -50 ps would leave no such margin. Worst slack of the paths into and out of the
+# macros: setup +146.6 ps at SS at 1.25 GHz, hold +17.2 ps at FF at 1.125 GHz.
 set skew_schedule {
     macro_clocks {
         offset_ps -30
