@@ -260,3 +260,85 @@ out right. Eight findings held and are fixed.
      - minor
      - Stated.
      - ``formats`` run
+
+Fourth review: the 1.25 GHz grade
+---------------------------------
+
+The 1.25 GHz grade was reviewed against its budgets at 800 ps by a reader who
+had no part in the plan, from the requirements, the plan, the locked limits of
+both grades and the timing reports of the release 1.0 layout. The reader
+re-timed that layout at 800 ps and found 269 endpoints failing at SS in about
+ten groups. Five findings held. The plan's sections on speed grades and on the
+clock tree are fixed, and every later figure comes from the grade's own
+synthesis and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The update adder into ``coef_write_q`` is at -48.7 ps at SS and the
+       update multiply before it at -42.0 ps. A later clock at
+       ``coef_write_q`` would need +48.7 ps, but hold at FF into it is
+       +18.8 ps on D and +10.6 ps on the scan input, and a buffer-made
+       offset keeps 5 ps inside its window only up to about +15 to +24 ps.
+     - serious
+     - Logic first, no offset. Synthesis at the grade's own period builds
+       the update adder and multiply with faster carry networks and SLVT
+       cells (727 of 2,053 full adders SLVT, against 366 of 2,104 at
+       888.8 ps). ``coef_write_q`` keeps no offset.
+     - Runs 16 and 17: the update adder at +26.1 ps and the update multiply
+       at +29.5 ps after placement, +71.0 ps at SS on the routed layout
+       (``make skew-loops``)
+   * - 12
+     - The first adder-tree stage fails by -45.8 ps in the decision loop,
+       the accumulator loop by -11.1 ps where an offset cancels, and the
+       steps from ``sum_q`` to ``error_q`` by -28.7 ps.
+     - serious
+     - The same synthesis at 800 ps, with the Vt mix and sizing that
+       repair adds. The third adder-tree stage is not needed, and the RTL
+       is unchanged.
+     - Runs 16 and 17: no failing endpoint in any group after placement,
+       the tree and global routing, and sign-off setup slack of
+       +38.6 ps at SS
+   * - 13
+     - ``dec_ready`` into the 5-bit ``out_space`` count has +74.6 ps at
+       888.8 ps and -14.2 ps at 800 ps, because the 445 ps outside the
+       block stays.
+     - serious
+     - The same synthesis at 800 ps and repair after placement. The
+       precomputed ``out_space`` is not needed.
+     - Runs 16 and 17: the ``dec_`` port group at +80.9 ps after
+       placement and +39.8 ps at global routing, and the sign-off's slack
+       and port budget checks
+   * - 14
+     - The sign-off configuration holds the scan ports to 0.3555 ns in
+       func (40% of 888.8 ps), which the grade's SDC gives as 0.320 ns, and
+       the project's testbench scripts set 0.8888 ns, so the workload would
+       print about 46.87 M/s against the 52.0 M/s goal.
+     - serious
+     - The period stands once in each grade's design description, which
+       for the 1.25 GHz grade is written from its locked limits. The
+       constraints, the crossing and reset bounds and the scripts read it
+       there, and the scan port budget is given as 40% of the period.
+     - ``make grades-check`` (with a description held against the other
+       grade's limits, which must fail), the sign-off's sdc check in both
+       grades, and the workload at 52.082 M/s (run 17)
+   * - 15
+     - The plan still said -50 ps realized as -65 and -36 ps, 0 and 1 ps
+       inside the window. At the measured ratio of 0.67 between FF and SS
+       and the release's pin spread, every pin lies 5 ps inside only for an
+       SS mean between about -38 and -31.5 ps. Release 1.0 put the earliest
+       pin at -42.8 ps.
+     - moderate
+     - -30 ps stays written. The tree is tuned at SS to -34.5 ps routed, by
+       delay buffers and then the size of each column's group buffer, and
+       the clock report holds every pin 5 ps inside the window.
+     - Run 17 and the release's clock reports: -33.3 ps SS and -23.0 ps FF
+       at 1.25 GHz, -34.8 and -23.0 ps at 1.125 GHz, every pin at least
+       7.0 ps inside. Hold into the macros at FF +19.8 and +17.2 ps.

@@ -9,6 +9,15 @@ layout in ``build/flow/``, which it builds first where needed, and
 ``make signoff`` writes them too. After ``make final`` the views take about a
 minute.
 
+The block comes in two speed grades, with ``core_clk`` at 1.125 GHz (888.8 ps)
+and at 1.25 GHz (800 ps). ``make GRADE=1250 handoff`` writes the 1.25 GHz
+grade's views into ``build/handoff_1250/`` from its own layout in
+``build/flow_1250/``. Both sets have the same file names, pins, outline,
+supply straps and keep-out. Each comes from its own layout, so every view
+differs in its cells and wires, and the Liberty models, SPEF and functional
+SDC carry the grade's own period and delays. Take the set of the grade that
+your ``core_clk`` runs at.
+
 Views
 -----
 
@@ -36,7 +45,8 @@ ASAP7 cell libraries do.
 Layout
 ------
 
-The GDS is the stream that sign-off checks (``build/flow/final.gds``), with
+The GDS is the stream that sign-off checks (``build/flow/final.gds``, or
+``build/flow_1250/final.gds``), with
 top cell ``mammoth_dfe`` and a bounding box equal to the die. The nine register-file macros (eight
 ``fakeregfile_128x64`` and one ``fakeregfile_64x64``) have no layout in the
 kit. The GDS therefore holds each of them as an abstract, an empty cell of the
@@ -158,7 +168,8 @@ GDS              KLayout     one top cell, a box equal to the die, shapes on M1
                              nine macro instances
 ================ =========== ====================================================
 
-The session logs are kept in ``build/flow/handoff_check/``. To check another
+The session logs are kept in ``build/flow/handoff_check/`` (``build/flow_1250/``
+with ``GRADE=1250``). To check another
 copy of the views, give its folder as ``HANDOFF_DIR``. A copy with a truncated
 LEF fails in every OpenROAD session, and a functional SDC without ``fe_clk``
 fails on the unclocked registers and unconstrained endpoints of that domain.

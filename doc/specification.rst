@@ -391,8 +391,9 @@ Throughput
 
 A pass reads every coefficient of a channel once, one per lane and cycle, so
 it takes 24 cycles. At 888.8 ps that is 21.33 ns a channel-symbol, or
-46.88 M channel-symbols/s. Four channels at 10.762 Msymbols/s need
-43.05 M/s, which leaves 8.9% for register bubbles and arrival jitter. A
+46.88 M channel-symbols/s, and at 800 ps in the 1.25 GHz grade 19.2 ns, or
+52.08 M/s. Four channels at 10.762 Msymbols/s need 43.05 M/s, which leaves
+8.9% (21%) for register bubbles and arrival jitter. A
 channel's passes start at least 34 cycles apart (24 cycles of pass and a gap
 of 10), so one channel alone runs at up to 33.1 M/s, three times its symbol
 rate. The ``rx_`` bus carries one sample per ``fe_clk`` cycle, 172.2 MS/s
@@ -485,7 +486,7 @@ Clocks, resets and modes
 ============ ========================== ================ ===============================================
 Clock        Source                     Period           Domain
 ============ ========================== ================ ===============================================
-core_clk     demodulator PLL, south     888.8 ps         equalizer, trellis decoder, memories, FIFO read
+core_clk     demodulator PLL, south     888.8 ps, 800 ps equalizer, trellis decoder, memories, FIFO read
              edge beside the keep-out                    sides, register file, output stage
 fe_clk       front-end timing recovery, 5.807 ns         FIFO write sides and the ``rx_`` bus
              west edge
@@ -515,6 +516,41 @@ chains never mix clock domains, so they need no lockup latches.
 
 Timing is signed off for setup at SS (0.63 V, 100 C) and for hold at FF and
 SS. Power and IR drop are taken at TT.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two grades from the same RTL, flow, outline, pins,
+macros and testbench. Only the period of ``core_clk`` in ``func`` differs.
+
+========== ============ =================================== ===================== =======
+Grade      ``core_clk`` Sign-off configuration              Design description    Release
+========== ============ =================================== ===================== =======
+1.125 GHz  888.8 ps     ``signoff/mammoth_dfe.toml``        ``design.json``       1.0
+1.25 GHz   800 ps       ``signoff/mammoth_dfe_1250.toml``   ``design_1250.json``  1.1
+========== ============ =================================== ===================== =======
+
+Each grade's period is written once, in its design description, and
+``design_1250.json`` is written from ``design.json`` and the grade's locked
+limits by ``make grades``. Everything that follows the period is taken from
+there: the clocks in ``constraints/clocks.sdc``, the crossing and reset bounds
+of one period, the scan ports' budget in ``func`` (40% of the period, given as
+a share in the sign-off configuration), and the period that the project's
+simulation scripts give the testbench. The ``fe_clk`` and ``cfg_clk``
+periods, the scan shift clock, the uncertainty and the port budgets in ns
+stay as they are. The ``dec_`` ports therefore keep 445 ps outside the block
+in both grades and have 89 ps less inside it at 1.25 GHz.
+
+``make GRADE=1250 TARGET`` builds the 1.25 GHz grade in ``build/flow_1250/``
+and its own sign-off, scan, four-state and hand-off folders. Without
+``GRADE``, or with ``GRADE=1125``, every target builds the 1.125 GHz grade as
+in release 1.0. The 8-cycle decision loop and the same-cycle macro read keep
+their cycle counts in both grades, so every step in them meets 800 ps.
+Synthesis builds each grade for its own period, and at 800 ps it takes
+faster carry networks and more SLVT cells in the lanes' multipliers and
+adders and in the adder tree. With that netlist the flow of release 1.0
+closes the grade with no change (run 16), where the 1.125 GHz layout re-timed
+at 800 ps had several hundred failing endpoints.
 
 Size
 ----
@@ -600,16 +636,16 @@ groups within 80 ps.
 
 Skew may be scheduled in three places, and ``constraints/skew_schedule.tcl``
 gives the offset of each with its reason. The worst slack in the table comes
-from ``make skew-loops`` on the routed design of the release run (run 15),
-with extracted wires and propagated clocks.
+from ``make skew-loops`` on the routed designs of run 17, with extracted wires
+and propagated clocks, for the 1.125 GHz and the 1.25 GHz grade.
 
-================================== ======== ============ ==========
-Place                              Offset   Setup at SS  Hold at FF
-================================== ======== ============ ==========
-Coefficient read-modify-write loop none     +35.8 ps     +12.4 ps
-Accumulator loop                   none     +73.5 ps     +39.3 ps
-Register-file clock pins           -30 ps   +147.6 ps    +17.2 ps
-================================== ======== ============ ==========
+================================== ======== ==================== ==================
+Place                              Offset   Setup at SS          Hold at FF
+================================== ======== ==================== ==================
+Coefficient read-modify-write loop none     +31.9 ps, +71.0 ps   +12.2 ps, +12.1 ps
+Accumulator loop                   none     +83.3 ps, +70.6 ps   +39.6 ps, +38.3 ps
+Register-file clock pins           -30 ps   +156.1 ps, +146.6 ps +17.2 ps, +19.8 ps
+================================== ======== ==================== ==================
 
 A coefficient goes from the macro's read register to the lane, through two
 or three delay registers and the update adder, and back to the macro's write
@@ -617,18 +653,28 @@ pins five or six cycles after the read, one register step a cycle. Its two
 macro ends take the clock pins' offset, which moves 30 ps of setup from the
 write-back to the read, and both keep over 500 ps. Every step between lane
 registers meets at both corners, and the update adder, which is tightest for
-setup, has only 19.5 ps of hold at FF, so an offset inside the lane would only
-trade one for the other. A lane accumulator adds to its own value every
+setup, has only about 20 ps of hold at FF, so an offset inside the lane would
+only trade one for the other. A lane accumulator adds to its own value every
 cycle, so it launches and captures at the same registers and any offset
 cancels.
 
 The ``rclk`` and ``wclk`` pins of the nine macros are written at -30 ps
 against the mean register arrival, because the macro model asks about 50 ps of
 hold at each of its inputs, which at zero offset would take several hold
-buffers a pin. An offset made of buffer delay shrinks to about 55% at FF.
-Within 15 ps of -30 ps at both corners means -27.3 to -45 ps at SS, and the
-tree aims at about -36 ps at SS, about -20 ps at FF. Hold buffers at the macro
-inputs are budgeted for the smaller FF offset.
+buffers a pin. The offset is made of buffer delay on the macro branch: the
+branch hangs on a node of the ``core_clk`` trunk, each column of macros has a
+group buffer, and delay buffers go ahead of a group that is too early. Buffer
+delay at FF is about 0.67 of that at SS (release 1.0: -41.0 ps at SS, -27.6 ps
+at FF), and the pins of one column spread over about 4 ps at SS and 2 ps at
+FF. Every pin lies at least 5 ps inside the window of -30 +/- 15 ps at both
+corners only for an SS mean between about -38 and -31.5 ps. The tree is
+therefore tuned at SS to -34.5 ps routed, which gives about -23 ps at FF. It
+aims 2.5 ps earlier at the tree, because routed wires make the branch that
+much later against the registers than the placement estimate, and after the
+delay buffers it takes for each column the group buffer size that lands
+nearest. The clock report gives each pin's offset at both corners and the
+least distance inside the window. Hold buffers at the macro inputs are
+budgeted for the smaller FF offset.
 
 Before the tree exists, the layout stages give each scheduled pin its written
 offset as ideal clock latency, so that placement and its repair time the

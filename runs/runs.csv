@@ -1,16 +1,19 @@
-run,design,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_pct,die_um,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_area_um2,record
-01,stand-in netlist,place,19483,20760,4501,10.4,55.0,138.5 x 86.7,41.7,0.0,not run,not run,not run,3324.9,01_flow_bringup.rst
-02,stand-in netlist,place,19483,20770,4501,8.7,55.7,140.3 x 87.5,42.4,0.0,not run,not run,not run,3329.3,02_early_constraints.rst
-03,rtl/files.f FB_LANES=16,place,30293,32018,6524,11.4,55.8,158.0 x 98.8,53.2,0.0,not run,not run,not run,5000.4,03_first_synthesis.rst
-04,rtl/files.f FB_LANES=16,place,30343,31966,6530,8.5,55.7,158.2 x 98.8,52.0,0.0,not run,not run,not run,4992.7,04_keepout_margin.rst
-05,rtl/files.f FB_LANES=16 with clock gates,place,26632,28224,6530,12.5,55.7,155.2 x 96.9,30.5,0.0,not run,not run,not run,4701.8,05_scan_and_gating.rst
-06,rtl/files.f FB_LANES=16 with clock gates,cts,26632,29457,6530,8.9,56.8,155.2 x 96.9,31.0,0.0,5.3,not run,not run,4841.3,06_clock_trees.rst
-07,rtl/files.f FB_LANES=16 with clock gates,route,26632,30004,6530,8.8,57.1,155.2 x 96.9,27.2,0.0,7.4,0,0,4885.9,07_first_route.rst
-08,rtl/files.f FB_LANES=16 with clock gates,signoff,26632,30004,6530,8.8,57.1,155.2 x 96.9,met,0.0,-21.6,0,0,4885.9,08_first_signoff.rst
-09,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26632,29887,6530,6.3,57.0,155.2 x 96.9,58.1,0.0,0.4,0,not run,4871.4,09_scan_port_fixes.rst
-10,rtl/files.f FB_LANES=16 with clock gates,signoff,26623,30221,6530,4.5,57.4,155.2 x 96.9,47.5,0.0,8.9,0,1,4930.9,10_hold_eco_and_gate_clones.rst
-11,rtl/files.f FB_LANES=16 with clock gates,signoff,26623,30221,6530,4.5,57.4,155.2 x 96.9,47.5,0.0,8.9,0,0,4930.9,11_signoff.rst
-12,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26623,30233,6530,4.5,57.4,155.2 x 96.9,48.8,0.0,9.0,0,0,4931.8,12_v0_marker_cause.rst
-13,rtl/files.f FB_LANES=16 with clock gates,signoff (slack),26623,29989,6530,7.5,57.2,155.2 x 96.9,44.3,0.0,9.1,0,2,4898.8,13_scheduled_latency.rst
-14,rtl/files.f FB_LANES=16 with clock gates,signoff (partial),26983,30799,6713,8.0,58.2,155.2 x 96.9,40.1,0.0,9.4,0,0,5028.8,14_broadcast_format.rst
-15,rtl/files.f FB_LANES=16 with clock gates,signoff (release),26983,30799,6713,8.0,58.2,155.2 x 96.9,40.1,0.0,9.4,0,0,5028.8,15_release.rst
+run,design,grade,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_pct,die_um,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_area_um2,record
+01,stand-in netlist,1.125 GHz,place,19483,20760,4501,10.4,55.0,138.5 x 86.7,41.7,0.0,not run,not run,not run,3324.9,01_flow_bringup.rst
+02,stand-in netlist,1.125 GHz,place,19483,20770,4501,8.7,55.7,140.3 x 87.5,42.4,0.0,not run,not run,not run,3329.3,02_early_constraints.rst
+03,rtl/files.f FB_LANES=16,1.125 GHz,place,30293,32018,6524,11.4,55.8,158.0 x 98.8,53.2,0.0,not run,not run,not run,5000.4,03_first_synthesis.rst
+04,rtl/files.f FB_LANES=16,1.125 GHz,place,30343,31966,6530,8.5,55.7,158.2 x 98.8,52.0,0.0,not run,not run,not run,4992.7,04_keepout_margin.rst
+05,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,place,26632,28224,6530,12.5,55.7,155.2 x 96.9,30.5,0.0,not run,not run,not run,4701.8,05_scan_and_gating.rst
+06,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,cts,26632,29457,6530,8.9,56.8,155.2 x 96.9,31.0,0.0,5.3,not run,not run,4841.3,06_clock_trees.rst
+07,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,route,26632,30004,6530,8.8,57.1,155.2 x 96.9,27.2,0.0,7.4,0,0,4885.9,07_first_route.rst
+08,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff,26632,30004,6530,8.8,57.1,155.2 x 96.9,met,0.0,-21.6,0,0,4885.9,08_first_signoff.rst
+09,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (partial),26632,29887,6530,6.3,57.0,155.2 x 96.9,58.1,0.0,0.4,0,not run,4871.4,09_scan_port_fixes.rst
+10,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff,26623,30221,6530,4.5,57.4,155.2 x 96.9,47.5,0.0,8.9,0,1,4930.9,10_hold_eco_and_gate_clones.rst
+11,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff,26623,30221,6530,4.5,57.4,155.2 x 96.9,47.5,0.0,8.9,0,0,4930.9,11_signoff.rst
+12,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (partial),26623,30233,6530,4.5,57.4,155.2 x 96.9,48.8,0.0,9.0,0,0,4931.8,12_v0_marker_cause.rst
+13,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (slack),26623,29989,6530,7.5,57.2,155.2 x 96.9,44.3,0.0,9.1,0,2,4898.8,13_scheduled_latency.rst
+14,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (partial),26983,30799,6713,8.0,58.2,155.2 x 96.9,40.1,0.0,9.4,0,0,5028.8,14_broadcast_format.rst
+15,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (release),26983,30799,6713,8.0,58.2,155.2 x 96.9,40.1,0.0,9.4,0,0,5028.8,15_release.rst
+16,rtl/files.f FB_LANES=16 with clock gates,1.25 GHz,signoff (timing),27629,31675,6713,15.7,58.8,155.2 x 96.9,16.7,0.0,8.7,0,not run,5109.0,16_grade_1250_baseline.rst
+17,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (timing),26983,31026,6713,6.6,58.4,155.2 x 96.9,36.1,0.0,9.2,0,not run,5056.1,17_macro_offset.rst
+17,rtl/files.f FB_LANES=16 with clock gates,1.25 GHz,signoff (timing),27629,31888,6713,18.1,59.0,155.2 x 96.9,38.6,0.0,8.8,0,not run,5134.1,17_macro_offset.rst

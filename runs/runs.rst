@@ -7,6 +7,8 @@ scan flops in place, 5% derates and 27 ps of uncertainty, so it is an estimate u
 and routing exist. From run 13 on, the ideal clocks reach the macro clock pins at their scheduled
 offset. The register-file macros have a typical view only, so every path through them is
 an estimate too. Hold, overflow and DRC are not run before the clock tree and routing.
+The grade column gives the ``core_clk`` frequency that the run built. Runs 1 to 15 built the
+1.125 GHz grade, and a run that built both grades has a row for each.
 
 .. csv-table::
    :file: runs.csv
