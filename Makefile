@@ -187,7 +187,7 @@ clock-report: $(FINAL_DEF)
 # Excerpt of the last clock report for the run records
 clock-report-excerpt:
 	@python3 scripts/clock_report_rst.py $(FLOW_DIR)/reports/clock_report_slow.tsv \
-	    $(FLOW_DIR)/reports/clock_report_fast.tsv $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") -o runs/clock_report.rst
+	    $(FLOW_DIR)/reports/clock_report_fast.tsv $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") -o runs/clock_report$(GRADE_SUFFIX).rst
 
 .PHONY: clock-report-excerpt
 
