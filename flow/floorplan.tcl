@@ -211,7 +211,21 @@ foreach edge $column_edges {
     $mouth setSoft
 }
 
-# Place the pins by side
+# Place the pins where release 1.0 put them, so that every grade fits the same place in the chip
+source flow/settings/pins.tcl
+foreach port [get_ports *] {
+    if {![dict exists $pin_positions [get_name $port]]} {
+        error "floorplan: port [get_name $port] has no position in flow/settings/pins.tcl"
+    }
+}
+dict for {name shape} $pin_positions {
+    lassign $shape layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+}
+
+# Check each pin against the edge and span that its interface faces: the west and east edges, the
+# north edge between the inner macro columns, the keep-out's west side for the PLL pins, and the
+# south edge on either side of the keep-out, between the outer macro columns, for the scan pins
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -221,20 +235,32 @@ proc port_names {patterns} {
     }
     return $names
 }
-set side_regions [dict create west left:* east right:* \
-    north [format "top:%.3f-%.3f" [expr {[lindex $column_edges 1 1] + $macro_halo}] [expr {[lindex $column_edges 2 0] - $macro_halo}]]]
-dict for {side patterns} $pin_groups {
-    set_io_pin_constraint -pin_names [port_names $patterns] -region [dict get $side_regions $side]
+set north_span [list [expr {[lindex $column_edges 1 1] + $macro_halo}] [expr {[lindex $column_edges 2 0] - $macro_halo}]]
+set spans [list \
+    [port_names [dict get $pin_groups west]] west {} \
+    [port_names [dict get $pin_groups east]] east {} \
+    [port_names [dict get $pin_groups north]] north $north_span \
+    [port_names $keepout_pins] south [list [expr {[lindex $column_edges 1 1] + 0.2}] [expr {$keepout_x0 - $keepout_route_margin - 0.2}]] \
+    [port_names $scan_pins] south [list [expr {[lindex $column_edges 0 1] + $macro_halo}] [expr {[lindex $column_edges 3 0] - $macro_halo}]]]
+set keepout_span [list [expr {$keepout_x0 - $keepout_route_margin}] [expr {$keepout_x1 + $keepout_route_margin}]]
+set misplaced 0
+foreach {names side span} $spans {
+    foreach name $names {
+        lassign [dict get $pin_positions $name] layer x y
+        set on_edge [dict get [dict create west [expr {$x < 1}] east [expr {$x > $die_width - 1}] \
+            north [expr {$y > $die_height - 1}] south [expr {$y < 1}]] $side]
+        set along [expr {$side in {north south} ? $x : $y}]
+        set in_keepout [expr {$side eq "south" && $along > [lindex $keepout_span 0] && $along < [lindex $keepout_span 1]}]
+        if {!$on_edge || $in_keepout || ([llength $span] && ($along < [lindex $span 0] || $along > [lindex $span 1]))} {
+            puts "floorplan: pin $name lies off its $side span"
+            incr misplaced
+        }
+    }
 }
-set_io_pin_constraint -pin_names [port_names $keepout_pins] \
-    -region [format "bottom:%.3f-%.3f" [expr {[lindex $column_edges 1 1] + 0.2}] [expr {$keepout_x0 - $keepout_route_margin - 0.2}]]
-set scan_names [port_names $scan_pins]
-set half [expr {[llength $scan_names] / 2}]
-set_io_pin_constraint -pin_names [lrange $scan_names 0 [expr {$half - 1}]] \
-    -region [format "bottom:%.3f-%.3f" [expr {[lindex $column_edges 0 1] + $macro_halo}] [expr {[lindex $column_edges 1 0] - $macro_halo}]]
-set_io_pin_constraint -pin_names [lrange $scan_names $half end] \
-    -region [format "bottom:%.3f-%.3f" [expr {[lindex $column_edges 2 1] + $macro_halo}] [expr {[lindex $column_edges 3 0] - $macro_halo}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+if {$misplaced} {
+    error "floorplan: $misplaced pins off their spans"
+}
+puts "floorplan: [dict size $pin_positions] pins placed as in release 1.0, each on its side's span"
 
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -50,9 +50,7 @@ set macro_columns {
 set centre_macro u_decision_hist.u_macro
 set centre_facing west
 
-# Pins: horizontal and vertical layers, and the groups by side
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+# Pins: the groups by side. Their positions stand in flow/settings/pins.tcl.
 set pin_groups {
     west  {rx_* fe_clk fe_rst_n}
     east  {dec_*}
