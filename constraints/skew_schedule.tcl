@@ -10,7 +10,7 @@
 #
 # Skew may be scheduled in three places: the coefficient read-modify-write loops, the accumulator loops
 # and the register-file clock pins. Only the clock pins have an offset. The worst slack of each place
-# comes from make skew-loops on the routed designs of run 17, at 1.125 GHz and then at 1.25 GHz.
+# comes from make skew-loops on the routed designs of run 18, at 1.125 GHz and then at 1.25 GHz.
 
 # Coefficient read-modify-write loops: no offset
 #
@@ -19,14 +19,14 @@
 # five or six cycles after the read. Every step is one cycle between registers. The two macro ends take
 # the clock pins' offset, which gives the read step 30 ps of setup and takes 30 ps from the write-back,
 # and both keep over 500 ps. The lane registers need no offset, since every step meets at both corners.
-# The step that is tightest for setup, the update adder, is also short of hold margin (+19.2 and
-# +20.9 ps at FF), so a later clock at coef_write_q would only trade one for the other. Worst slack:
-# setup +31.9 and +71.0 ps at SS (update adder), hold +12.2 and +12.1 ps at FF (delay registers).
+# The step that is tightest for setup, the update adder, is also short of hold margin (+19.5 and
+# +23.5 ps at FF), so a later clock at coef_write_q would only trade one for the other. Worst slack:
+# setup +54.3 and +80.4 ps at SS (update adder), hold +12.1 ps at FF in both (delay registers).
 
 # Accumulator loops: no offset
 #
 # Each lane sum (sum_q) adds to its own value every cycle. Launch and capture are the same registers, so
-# any offset cancels. Worst slack: setup +83.3 and +70.6 ps at SS, hold +39.6 and +38.3 ps at FF.
+# any offset cancels. Worst slack: setup +70.9 and +90.3 ps at SS, hold +39.3 and +36.6 ps at FF.
 
 # Register-file clock pins: -30 ps
 #
@@ -36,7 +36,7 @@
 # and the pins of one column spread over about 4 ps. The written value is therefore -30 ps, and the tree
 # aims at -34.5 ps at SS, about -23 ps at FF, which keeps every pin 5 ps inside the 15 ps window at both
 # corners. A value of -50 ps would leave no such margin. Worst slack of the paths into and out of the
-# macros: setup +146.6 ps at SS at 1.25 GHz, hold +17.2 ps at FF at 1.125 GHz.
+# macros: setup +129.8 ps at SS at 1.25 GHz, hold +18.0 ps at FF at 1.125 GHz.
 set skew_schedule {
     macro_clocks {
         offset_ps -30

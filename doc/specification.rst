@@ -614,6 +614,13 @@ north      ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
 south      ``core_clk``, ``core_rst_n`` beside the keep-out, scan pins
 ========== =========================================================
 
+Release 1.0 placed the pins on these sides by the spans that the macro
+columns and the keep-out leave, and from release 1.1 on every grade takes
+those positions from ``flow/settings/pins.tcl``, which
+``scripts/pin_positions.py`` wrote from the floorplan of release 1.0. Both
+grades therefore fit the same place in the chip. The floorplan checks each pin
+against its side and span, and fails on a pin outside them.
+
 Power grid
 ~~~~~~~~~~
 
@@ -636,15 +643,15 @@ groups within 80 ps.
 
 Skew may be scheduled in three places, and ``constraints/skew_schedule.tcl``
 gives the offset of each with its reason. The worst slack in the table comes
-from ``make skew-loops`` on the routed designs of run 17, with extracted wires
+from ``make skew-loops`` on the routed designs of run 18, with extracted wires
 and propagated clocks, for the 1.125 GHz and the 1.25 GHz grade.
 
 ================================== ======== ==================== ==================
 Place                              Offset   Setup at SS          Hold at FF
 ================================== ======== ==================== ==================
-Coefficient read-modify-write loop none     +31.9 ps, +71.0 ps   +12.2 ps, +12.1 ps
-Accumulator loop                   none     +83.3 ps, +70.6 ps   +39.6 ps, +38.3 ps
-Register-file clock pins           -30 ps   +156.1 ps, +146.6 ps +17.2 ps, +19.8 ps
+Coefficient read-modify-write loop none     +54.3 ps, +80.4 ps   +12.1 ps, +12.1 ps
+Accumulator loop                   none     +70.9 ps, +90.3 ps   +39.3 ps, +36.6 ps
+Register-file clock pins           -30 ps   +167.4 ps, +129.8 ps +18.0 ps, +19.9 ps
 ================================== ======== ==================== ==================
 
 A coefficient goes from the macro's read register to the lane, through two
@@ -668,12 +675,14 @@ delay at FF is about 0.67 of that at SS (release 1.0: -41.0 ps at SS, -27.6 ps
 at FF), and the pins of one column spread over about 4 ps at SS and 2 ps at
 FF. Every pin lies at least 5 ps inside the window of -30 +/- 15 ps at both
 corners only for an SS mean between about -38 and -31.5 ps. The tree is
-therefore tuned at SS to -34.5 ps routed, which gives about -23 ps at FF. It
-aims 2.5 ps earlier at the tree, because routed wires make the branch that
-much later against the registers than the placement estimate, and after the
-delay buffers it takes for each column the group buffer size that lands
-nearest. The clock report gives each pin's offset at both corners and the
-least distance inside the window. Hold buffers at the macro inputs are
+therefore tuned at SS to -34.5 ps routed, which gives about -23 ps at FF.
+Routed wires make the branch later against the registers than the estimate
+at the tree, by about 3 ps at SS and 1.5 ps at FF, and the tree allows for
+that. Delay buffers bring each column to within half a buffer's delay of the
+aim, the branch's root buffer then takes the size that brings the latest
+column earliest, and each column's group buffer the size that leaves the
+widest margin inside the window at both corners. The clock report gives each
+pin's offset at both corners and the least distance inside the window. Hold buffers at the macro inputs are
 budgeted for the smaller FF offset.
 
 Before the tree exists, the layout stages give each scheduled pin its written

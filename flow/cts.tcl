@@ -259,7 +259,7 @@ if {[lindex $corners 0] ne "slow"} {
 }
 set hang_nets [list core_clk_middle_out core_clk_root_out core_clk]
 set written [dict get $skew_schedule macro_clocks offset_ps]
-set aim $macro_aim_slow
+set aim [expr {$macro_aim_slow - [lindex $macro_route_shift 0]}]
 set register_pins [register_clock_pins core_clk]
 proc tune_macro_branch {stage} {
     global groups hang_nets aim macro_aim_tolerance macro_delay_buffer macro_root block
@@ -306,14 +306,51 @@ proc tune_macro_branch {stage} {
             break
         }
     }
+    size_macro_root $stage
     size_macro_groups $stage
     return $round
 }
 
-# Size each group buffer for the SS offset nearest the aim. The groups share the load of the branch's root
-# buffer, so each is sized with the others as they stand, and the round is made twice.
+# Least distance inside the window of the written offset, at SS and FF, that a group's offsets at the
+# tree will keep once routed
+proc window_margin {both} {
+    global written macro_route_shift macro_offset_window
+    set margins [lmap offset $both shift $macro_route_shift {
+        expr {$macro_offset_window - abs($offset + $shift - $written)}
+    }]
+    tcl::mathfunc::min {*}$margins
+}
+
+# Size the branch's root buffer so that the latest group comes earliest, since the group buffers'
+# sizes can make a group later more than earlier
+proc size_macro_root {stage} {
+    global groups macro_root_sizes macro_root db
+    detailed_placement
+    estimate_parasitics -placement
+    set means [register_means]
+    set held [$macro_root isDoNotTouch]
+    unset_dont_touch [get_cells [$macro_root getName]]
+    set best ""
+    foreach size $macro_root_sizes {
+        $macro_root swapMaster [$db findMaster $size]
+        set latest [tcl::mathfunc::max {*}[lmap {name both} [group_offsets $groups $means] { lindex $both 0 }]]
+        if {$best eq "" || $latest < $best_latest} {
+            set best $size
+            set best_latest $latest
+        }
+    }
+    $macro_root swapMaster [$db findMaster $best]
+    if {$held} {
+        set_dont_touch [get_cells [$macro_root getName]]
+    }
+    puts [format "cts: %s, macro branch root sized %s, latest group %.1f ps at SS" $stage $best $best_latest]
+}
+
+# Size each group buffer for the widest margin inside the window at both corners. The groups share
+# the load of the branch's root buffer, so each is sized with the others as they stand, and the round
+# is made twice.
 proc size_macro_groups {stage} {
-    global groups aim macro_group_sizes db block
+    global groups macro_group_sizes db block
     detailed_placement
     estimate_parasitics -placement
     set means [register_means]
@@ -327,10 +364,10 @@ proc size_macro_groups {stage} {
             set best ""
             foreach size $macro_group_sizes {
                 $inst swapMaster [$db findMaster $size]
-                set miss [expr {abs([lindex [dict get [group_offsets [list $group] $means] $name] 0] - $aim)}]
-                if {$best eq "" || $miss < $best_miss} {
+                set margin [window_margin [dict get [group_offsets [list $group] $means] $name]]
+                if {$best eq "" || $margin > $best_margin} {
                     set best $size
-                    set best_miss $miss
+                    set best_margin $margin
                 }
             }
             $inst swapMaster [$db findMaster $best]
@@ -340,8 +377,9 @@ proc size_macro_groups {stage} {
     estimate_parasitics -placement
     dict for {name both} [group_offsets $groups] {
         set_dont_touch [get_cells $name]
-        puts [format "cts: %s, %s sized %s, offset %s ps (aim %.1f at SS)" $stage $name \
-            [[[$block findInst $name] getMaster] getName] [join [lmap value $both { format %.1f $value }] " / "] $aim]
+        puts [format "cts: %s, %s sized %s, offset %s ps, %.1f ps inside the window once routed" $stage $name \
+            [[[$block findInst $name] getMaster] getName] [join [lmap value $both { format %.1f $value }] " / "] \
+            [window_margin $both]]
     }
 }
 tune_macro_branch before

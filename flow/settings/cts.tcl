@@ -25,15 +25,19 @@ set gate_slew_aim 50
 # gate, in um
 set gate_reach 20
 
-# Macro branch. Each column group is tuned at SS, first by delay buffers to within half a buffer's
-# delay of the aim, then by the size of its group buffer. Buffer delay at FF is about 0.67 of that at SS
-# (run 15: -41.0 and -27.6 ps), and one group's pins spread over about 4 ps at SS and 2 ps at FF. Every
-# pin lies 5 ps inside the 15 ps window of the written -30 ps at both corners only for an SS mean
-# between about -38 and -31.5 ps, so the routed aim is -34.5 ps. The tree aims 2.5 ps earlier, because
-# routed wires made the branch that much later against the registers than the placement estimate did
-# (run 15: -43.8 ps at the tree and -41.0 ps routed).
-set macro_aim_slow -37.0
+# Macro branch. Each column group is tuned at SS by delay buffers to within half a buffer's delay of
+# the aim. The root buffer then takes the size that brings the latest group earliest, and each group
+# buffer the size that leaves the widest margin inside the 15 ps window at both corners. Buffer
+# delay at FF is about 0.67 of that at SS (run 15: -41.0 and -27.6 ps), and one group's pins spread
+# over about 4 ps at SS and 2 ps at FF. Every pin lies 5 ps inside the window of the written -30 ps at
+# both corners only for an SS mean between about -38 and -31.5 ps, so the routed aim is -34.5 ps at SS.
+# Routed wires made the branch later against the registers than the estimate at the tree, by 3.0 to
+# 3.3 ps at SS and 1.5 to 2.0 ps at FF in run 17, and the tree allows for that.
+set macro_aim_slow -34.5
+set macro_route_shift {3.0 1.5}
+set macro_offset_window 15
 set macro_aim_tolerance 9
+set macro_root_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_group_sizes {
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
