@@ -1,29 +1,29 @@
 name,figure,value
 mammoth_dfe,bench_symbol_rate_msps,46.868
-mammoth_dfe,cell_area_um2,5056.11
+mammoth_dfe,cell_area_um2,5049.62
 mammoth_dfe,core_area_um2,14172.7
 mammoth_dfe,die_area_um2,15043.1
 mammoth_dfe,excepted_endpoints,1740
 mammoth_dfe,exceptions,8
-mammoth_dfe,hold_slack_ns,0.00917
+mammoth_dfe,hold_slack_ns,0.009315
 mammoth_dfe,max_delays_ns,0.8888
 mammoth_dfe,period_ns,0.8888
-mammoth_dfe,power_mw,55.5696
-mammoth_dfe,setup_slack_ns,0.036061
+mammoth_dfe,power_mw,55.5677
+mammoth_dfe,setup_slack_ns,0.039946
 mammoth_dfe,synth_cells,26983
 mammoth_dfe,timed_endpoints,30264
-mammoth_dfe,wire_length_um,189377
+mammoth_dfe,wire_length_um,191376
 mammoth_dfe_1250,bench_symbol_rate_msps,52.082
-mammoth_dfe_1250,cell_area_um2,5134.14
+mammoth_dfe_1250,cell_area_um2,5118.29
 mammoth_dfe_1250,core_area_um2,14172.7
 mammoth_dfe_1250,die_area_um2,15043.1
 mammoth_dfe_1250,excepted_endpoints,1740
 mammoth_dfe_1250,exceptions,8
-mammoth_dfe_1250,hold_slack_ns,0.008783
+mammoth_dfe_1250,hold_slack_ns,0.009083
 mammoth_dfe_1250,max_delays_ns,0.8
 mammoth_dfe_1250,period_ns,0.8
-mammoth_dfe_1250,power_mw,58.7512
-mammoth_dfe_1250,setup_slack_ns,0.038593
+mammoth_dfe_1250,power_mw,59.0737
+mammoth_dfe_1250,setup_slack_ns,0.047675
 mammoth_dfe_1250,synth_cells,27629
 mammoth_dfe_1250,timed_endpoints,30252
-mammoth_dfe_1250,wire_length_um,189638
+mammoth_dfe_1250,wire_length_um,195136
