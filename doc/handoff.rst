@@ -152,7 +152,9 @@ not part of ``make ci``.
 Session          Tool        Checks
 ================ =========== ====================================================
 abstract         OpenROAD    the LEF is complete and of class BLOCK, every signal
-                             pin lies on M4 or M5 at the die edge, ``VDD`` and
+                             pin lies at the die edge on the layer and at the
+                             position of release 1.0 (``flow/settings/pins.tcl``),
+                             ``VDD`` and
                              ``VSS`` are M7 straps, the keep-out is obstructed on
                              M1 to M7, the physical netlist links with its fill,
                              tap and decap cells, and each model has the
@@ -169,7 +171,8 @@ GDS              KLayout     one top cell, a box equal to the die, shapes on M1
 ================ =========== ====================================================
 
 The session logs are kept in ``build/flow/handoff_check/`` (``build/flow_1250/``
-with ``GRADE=1250``). To check another
-copy of the views, give its folder as ``HANDOFF_DIR``. A copy with a truncated
-LEF fails in every OpenROAD session, and a functional SDC without ``fe_clk``
-fails on the unclocked registers and unconstrained endpoints of that domain.
+with ``GRADE=1250``). To check another copy of the views, give its folder as
+``HANDOFF_DIR``. A copy with a truncated LEF fails in every OpenROAD session, a
+LEF with one pin moved by 1 um fails the abstract session, and a functional SDC
+without ``fe_clk`` fails on the unclocked registers and unconstrained endpoints
+of that domain.

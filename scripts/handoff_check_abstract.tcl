@@ -3,6 +3,7 @@
 source flow/settings/platform.tcl
 source flow/settings/synth.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/pins.tcl
 source flow/settings/route.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
@@ -43,7 +44,7 @@ if {[$master getType] ne "BLOCK"} {
     fault "$top is of class [$master getType], not BLOCK"
 }
 
-# Check the signal pins: on the pin layers and at the die edge
+# Check the signal pins: at their fixed positions, which are those of release 1.0, and at the die edge
 set signal_pins {}
 set supply_pins {}
 foreach mterm [$master getMTerms] {
@@ -60,8 +61,15 @@ foreach mterm [$master getMTerms] {
     lappend signal_pins $name
     foreach box $boxes {
         set layer [[$box getTechLayer] getName]
-        if {$layer ni [list $pin_layer_horizontal $pin_layer_vertical]} {
-            fault "pin $name is on $layer"
+        if {![dict exists $pin_positions $name]} {
+            fault "pin $name has no fixed position"
+            continue
+        }
+        lassign [dict get $pin_positions $name] fixed_layer fixed_x fixed_y
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        if {$layer ne $fixed_layer || abs($x - $fixed_x) > 0.001 || abs($y - $fixed_y) > 0.001} {
+            fault "pin $name is on $layer at $x $y, not at its fixed position"
         }
         if {[$box xMin] > 0 && [$box yMin] > 0 && [$box xMax] < [$master getWidth] && [$box yMax] < [$master getHeight]} {
             fault "pin $name does not reach the die edge"
