@@ -6,7 +6,8 @@ later from the plan alone. Every finding below has its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named by their ``+test=`` value, and layout runs by their
 number in ``runs/``. Every testbench run and check named below passed in the
-release run, run 15 on commit ``0ffc684``.
+release run of release 1.1, run 19 on commit ``515df6e``, for both speed
+grades.
 
 First review
 ------------
@@ -66,7 +67,8 @@ First review
        15 ps of its written value at both SS and FF.
      - serious
      - Superseded by case 6 of the second review.
-     - clock report of run 15: -41.0 ps at SS and -27.6 ps at FF
+     - clock report of run 19: -35.3 and -37.4 ps at SS, -23.6 and
+       -24.7 ps at FF (1.125 and 1.25 GHz)
    * - 7
      - A hand-built H-tree does not balance gated branches (84 ps of skew
        against 80 ps allowed).
@@ -74,15 +76,17 @@ First review
      - A placed trunk to the die centre, with the tree builder below it.
        A clock gate shared by far-apart registers is cloned, so that the
        tree builder balances both parts.
-     - clock report of run 15: core_clk skew 23.0 ps at SS and 14.6 ps at
-       FF, insertion delay 227.5 ps at SS
+     - clock report of run 19: core_clk skew 23.0 and 22.1 ps at SS and
+       14.7 and 16.5 ps at FF, insertion delay 228.0 and 224.1 ps at SS
+       (1.125 and 1.25 GHz)
    * - 8
      - The IR analysis adds 1.5 mW to about 6 mW of macro clock power, so a
        single stripe over a macro drops about half the budget.
      - moderate
      - The grid is sized for 7.5 mW a macro with fine M5 stripes over each
        macro, and idle macro clocks are gated.
-     - sign-off IR check of run 15: 0.75% on VDD and 0.81% on VSS
+     - sign-off IR check of run 19: 0.75% on VDD and 0.81% on VSS at
+       1.125 GHz, 0.84% and 0.76% at 1.25 GHz
    * - 9
      - The first floorplan stacked three macros in a 105 um column and
        faced one bank's pins into another.
@@ -168,9 +172,10 @@ which the block now decodes by default, and are fixed with it.
        the offset to stay within 15 ps at FF as well.
      - serious
      - The offset is written at -30 ps, which allows -27.3 to -45 ps at SS.
-       The tree aims at about -36 ps.
-     - clock report of run 15: pins from -42.8 to -38.5 ps at SS and from
-       -28.7 to -26.5 ps at FF
+       The tree aims at -34.5 ps at SS (fourth review, finding 15).
+     - clock report of run 19: pins from -36.7 to -33.2 ps and from -39.7
+       to -34.3 ps at SS, from -24.2 to -22.9 ps and from -26.6 to
+       -22.9 ps at FF (1.125 and 1.25 GHz)
 
 Third review
 ------------
@@ -292,9 +297,9 @@ synthesis and layout.
        the update adder and multiply with faster carry networks and SLVT
        cells (727 of 2,053 full adders SLVT, against 366 of 2,104 at
        888.8 ps). ``coef_write_q`` keeps no offset.
-     - Runs 16 and 17: the update adder at +26.1 ps and the update multiply
-       at +29.5 ps after placement, +71.0 ps at SS on the routed layout
-       (``make skew-loops``)
+     - Runs 16 to 18: the update adder at +26.1 ps and the update multiply
+       at +29.5 ps after placement in run 16, and the update adder at
+       +80.4 ps at SS on the routed layout of run 18 (``make skew-loops``)
    * - 12
      - The first adder-tree stage fails by -45.8 ps in the decision loop,
        the accumulator loop by -11.1 ps where an offset cancels, and the
@@ -303,9 +308,9 @@ synthesis and layout.
      - The same synthesis at 800 ps, with the Vt mix and sizing that
        repair adds. The third adder-tree stage is not needed, and the RTL
        is unchanged.
-     - Runs 16 and 17: no failing endpoint in any group after placement,
+     - Runs 16 to 18: no failing endpoint in any group after placement,
        the tree and global routing, and sign-off setup slack of
-       +38.6 ps at SS
+       +47.7 ps at SS in run 18
    * - 13
      - ``dec_ready`` into the 5-bit ``out_space`` count has +74.6 ps at
        888.8 ps and -14.2 ps at 800 ps, because the 445 ps outside the
@@ -313,9 +318,9 @@ synthesis and layout.
      - serious
      - The same synthesis at 800 ps and repair after placement. The
        precomputed ``out_space`` is not needed.
-     - Runs 16 and 17: the ``dec_`` port group at +80.9 ps after
-       placement and +39.8 ps at global routing, and the sign-off's slack
-       and port budget checks
+     - Runs 16 to 18: the ``dec_`` port group at +80.9 ps after placement
+       in run 16 and +50.9 ps at global routing in run 18, on the pins of
+       release 1.0, and the sign-off's slack and port budget checks
    * - 14
      - The sign-off configuration holds the scan ports to 0.3555 ns in
        func (40% of 888.8 ps), which the grade's SDC gives as 0.320 ns, and
@@ -336,9 +341,11 @@ synthesis and layout.
        SS mean between about -38 and -31.5 ps. Release 1.0 put the earliest
        pin at -42.8 ps.
      - moderate
-     - -30 ps stays written. The tree is tuned at SS to -34.5 ps routed, by
-       delay buffers and then the size of each column's group buffer, and
-       the clock report holds every pin 5 ps inside the window.
-     - Run 17 and the release's clock reports: -33.3 ps SS and -23.0 ps FF
-       at 1.25 GHz, -34.8 and -23.0 ps at 1.125 GHz, every pin at least
-       7.0 ps inside. Hold into the macros at FF +19.8 and +17.2 ps.
+     - -30 ps stays written. The tree aims at -34.5 ps routed at SS by
+       delay buffers, and then sizes the branch's root and each column's
+       group buffer for the widest margin inside the window at both
+       corners. The clock report holds every pin 5 ps inside the window.
+     - Runs 17 and 18 and the release's clock reports: -37.4 ps SS and
+       -24.7 ps FF at 1.25 GHz, -35.3 and -23.6 ps at 1.125 GHz, every pin
+       at least 5.3 ps inside. Hold into the macros at FF +19.9 and
+       +18.0 ps.

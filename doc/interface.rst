@@ -11,7 +11,7 @@ Ports
 =================== ====== ========= ============================================================
 Port                Dir    Clock     Function
 =================== ====== ========= ============================================================
-``core_clk``        in               equalizer clock, 1.125 GHz
+``core_clk``        in               equalizer clock, 1.125 GHz or 1.25 GHz by grade
 ``core_rst_n``      in               core reset, active low, asynchronous
 ``fe_clk``          in               front-end clock, 172.2 MHz
 ``fe_rst_n``        in               front-end reset, active low, asynchronous

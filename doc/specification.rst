@@ -700,4 +700,5 @@ changed it for the reasons that the third design review gives, and the RTL is
 frozen again at commit ``50223f1``, the last commit that changes a file in
 ``rtl/``. From then on an RTL change needs a reason from a report, a review
 or a failing test, and the outline of 155.196 x 96.930 um is fixed, held by
-goals in the sign-off configuration.
+goals in the sign-off configuration. The 1.25 GHz grade closed with this RTL,
+so the freeze holds for both grades.

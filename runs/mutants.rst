@@ -130,3 +130,27 @@ and the core's end of an abandoned register access. You can repeat any mutant's 
 
 The gate-level runs (``gatesim``) were not run, and mutant 92 is covered only by the four-state
 check, which sign-off does not count.
+
+The 1.25 GHz grade
+------------------
+
+The sign-off of the 1.25 GHz grade draws the same 30 and 20 mutants from the same RTL, and runs the
+same testbench at ``+period_ns=0.8`` (release run 19). It caught 29 of 30 and 17 of 20. The control
+survivors are 92, 106 and 108, as above. Mutant 22 survives as well, where the 1.125 GHz grade
+catches it:
+
+==== ============================================ ==================================================
+No.  Mutant                                       Reason
+==== ============================================ ==================================================
+22   ``scheduler.sv:124``, bit 3 of the gap       It makes a channel wait 42 cycles between passes
+     loaded at a pass issue inverted              instead of 34. At 888.8 ps the ``workload`` run
+                                                  then measures 40.722 M/s and fails its 46.8 M/s
+                                                  floor. At 800 ps the same run measures
+                                                  52.082 M/s with and without the mutant, so no
+                                                  pass of that run is held back by the longer gap,
+                                                  and no other run measures pass spacing.
+==== ============================================ ==================================================
+
+The testbench and its cases are locked for this release, so mutant 22 stands as a known weakness of
+the bench at 1.25 GHz. It asks for a run that times one channel's passes alone, where the gap
+binds, and that run was not written. The grade still meets the sign-off's bar of 26 of 30.

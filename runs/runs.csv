@@ -17,3 +17,7 @@ run,design,grade,stage,synth_cells,placed_cells,registers,slvt_pct,utilization_p
 16,rtl/files.f FB_LANES=16 with clock gates,1.25 GHz,signoff (timing),27629,31675,6713,15.7,58.8,155.2 x 96.9,16.7,0.0,8.7,0,not run,5109.0,16_grade_1250_baseline.rst
 17,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (timing),26983,31026,6713,6.6,58.4,155.2 x 96.9,36.1,0.0,9.2,0,not run,5056.1,17_macro_offset.rst
 17,rtl/files.f FB_LANES=16 with clock gates,1.25 GHz,signoff (timing),27629,31888,6713,18.1,59.0,155.2 x 96.9,38.6,0.0,8.8,0,not run,5134.1,17_macro_offset.rst
+18,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,"signoff (timing, record)",26983,30908,6713,7.6,58.4,155.2 x 96.9,39.9,0.0,9.3,0,not run,5049.6,18_fixed_pins.rst
+18,rtl/files.f FB_LANES=16 with clock gates,1.25 GHz,"signoff (timing, record)",27629,31524,6713,19.9,58.9,155.2 x 96.9,47.7,0.0,9.1,0,not run,5118.3,18_fixed_pins.rst
+19,rtl/files.f FB_LANES=16 with clock gates,1.125 GHz,signoff (release),26983,30908,6713,7.6,58.4,155.2 x 96.9,39.9,0.0,9.3,0,0,5049.6,19_release_1_1.rst
+19,rtl/files.f FB_LANES=16 with clock gates,1.25 GHz,signoff (release),27629,31524,6713,19.9,58.9,155.2 x 96.9,47.7,0.0,9.1,0,0,5118.3,19_release_1_1.rst
