@@ -9,19 +9,48 @@ proc check_constraints {report} {
     close $file
 
     set faults {}
+    set spares 0
     set kind ""
     foreach line $lines {
         if {[regexp {^Warning: (.*)$} $line -> kind]} continue
         set pin [string trim $line]
         if {$pin eq ""} continue
         if {[string match "*unconstrained endpoints*" $kind] && [timed_by_path_delay $pin $report.path]} continue
+        if {[string match "*unclocked register*" $kind] && [tied_spare_clock $pin]} {
+            incr spares
+            continue
+        }
         lappend faults "$kind $pin"
     }
     if {[llength $faults]} {
         puts [join [lrange $faults 0 19] "\n"]
         error "check: [llength $faults] untimed pins, see $report"
     }
-    puts "check: every endpoint and clock pin is constrained"
+    puts "check: every endpoint and clock pin is constrained, but for $spares spare flip-flop clock pins held by a tie"
+}
+
+# Accept the clock pin of a spare flip-flop when a tie cell alone drives its net
+proc tied_spare_clock {pin} {
+    set block [ord::get_db_block]
+    if {![regexp {^(spare_[^/]+)/([^/]+)$} $pin -> name pin_name]} {
+        return 0
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || $pin_name ne "CLK"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set drivers [lmap term [$net getITerms] {
+        expr {[$term isOutputSignal] ? [[$term getInst] getMaster] : [continue]}
+    }]
+    expr {[llength $drivers] == 1 && [regexp {^TIE(LO|HI)x} [[lindex $drivers 0] getName]]}
 }
 
 proc timed_by_path_delay {pin scratch} {
@@ -110,4 +139,73 @@ proc check_slvt_share {summary limit} {
         error "check: SLVT is $share% of the standard cells, over [expr {100 * $limit}]%"
     }
     puts "check: SLVT is $share% of the standard cells"
+}
+
+# Fail on a spare cell that is missing, moved, resized or unfixed against the floorplan's table, or
+# that has an input off its cluster's ties or an output connected
+proc check_spares {table_path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set table [open $table_path]
+    gets $table
+    set expected [dict create]
+    while {[gets $table line] >= 0} {
+        lassign [split $line \t] cluster name master x y orient
+        dict set expected $name [list $cluster $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient]
+    }
+    close $table
+    if {![dict size $expected]} {
+        error "check: $table_path lists no spare cells"
+    }
+    set faults {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name] && ![dict exists $expected $name]} {
+            lappend faults "$name is not in the floorplan's table"
+        }
+    }
+    dict for {name entry} $expected {
+        lassign $entry cluster master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name is missing"
+            continue
+        }
+        set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend faults "$name is [[$inst getMaster] getName], not $master"
+        }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            lappend faults "$name has moved"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {[string match TIE* $master]} {
+                    if {$net eq "NULL" || ![string match ${cluster}_* [$net getName]]} {
+                        lappend faults "$name/$pin drives no tie net of its cluster"
+                    }
+                } elseif {$net ne "NULL"} {
+                    lappend faults "$name/$pin drives [$net getName]"
+                }
+                continue
+            }
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match ${cluster}_tie_* [[$driver getInst] getName]] ||
+                [llength [$net getBTerms]]} {
+                lappend faults "$name/$pin is not tied by its cluster"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 19] "\n"]
+        error "check: [llength $faults] faults in the spare cells"
+    }
+    puts [format "check: %d spare cells, %.1f um2, fixed where the floorplan put them and tied" [dict size $expected] $area]
 }

@@ -432,6 +432,7 @@ source flow/settings/floorplan.tcl
 check_constraints $flow_dir/reports/cts_check_setup.rpt
 check_macros $macro_orientations
 check_supplies 0
+check_spares $flow_dir/reports/spare_cells.tsv
 
 # Report setup and hold
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 \

@@ -8,6 +8,7 @@ source flow/checks.tcl
 source flow/settings/floorplan.tcl
 check_macros $macro_orientations
 check_supplies 0
+check_spares $flow_dir/reports/spare_cells.tsv
 
 # Write the views that sign-off and the GDS stream read
 write_db $flow_dir/final.odb

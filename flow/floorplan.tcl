@@ -266,6 +266,9 @@ puts "floorplan: [dict size $pin_positions] pins placed as in release 1.0, each 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Place the spare cells
+source flow/spare_cells.tcl
+
 # Build the power grid
 source flow/pdn.tcl
 
@@ -274,6 +277,7 @@ source flow/checks.tcl
 check_constraints $flow_dir/reports/floorplan_check_setup.rpt
 check_macros $macro_orientations
 check_supplies 1
+check_spares $flow_dir/reports/spare_cells.tsv
 
 # Save the stage
 write_db $flow_dir/floorplan.odb

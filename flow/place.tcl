@@ -21,6 +21,9 @@ foreach port [get_ports -filter "direction == input"] {
 
 # Place globally, timing- and routability-driven
 set_placement_padding -global -left $place_padding -right $place_padding
+
+# Drop the padding on the spare cells, which abut inside their fixed clusters
+set_placement_padding -instances [get_cells spare_*] -left 0 -right 0
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains by location
@@ -51,6 +54,7 @@ source flow/settings/floorplan.tcl
 check_constraints $flow_dir/reports/place_check_setup.rpt
 check_macros $macro_orientations
 check_supplies 0
+check_spares $flow_dir/reports/spare_cells.tsv
 
 # Report setup at SS
 estimate_parasitics -placement

@@ -80,6 +80,7 @@ source flow/checks.tcl
 source flow/settings/floorplan.tcl
 check_macros $macro_orientations
 check_supplies 0
+check_spares $flow_dir/reports/spare_cells.tsv
 estimate_parasitics -global_routing
 source flow/summary.tcl
 write_summary $flow_dir/reports/route_summary.txt

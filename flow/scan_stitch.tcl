@@ -34,10 +34,24 @@ proc is_first_stage {name} {
     return [regexp $::synchronizer_first_stage $name]
 }
 
+# Leave out the spare flip-flops, whose clock a tie cell holds
+proc tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
 # Sort the scan flops by clock domain
 set domains [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[tied_spare $inst]} {
+        incr spare_flops
+        continue
+    }
     set port [clock_port_of [$inst findITerm CLK]]
     if {![dict exists $scan_chains $port]} {
         error "scan: [$inst getName] has no clock of a chain (found '$port')"
@@ -125,4 +139,4 @@ dict for {index order} $chains {
         [dict keys [dict filter $scan_chains script {clock members} { expr {$index in $members} }]] \
         [llength $order] [$head getName] [$tail getName]]
 }
-puts "scan: $links flops stitched into [dict size $chains] chains"
+puts "scan: $links flops stitched into [dict size $chains] chains, $spare_flops spare flip-flops left off"

@@ -6,8 +6,8 @@ proc write_summary {path} {
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set core [$block getCoreArea]
-    set counts [dict create cells 0 taps 0 macros 0 flops 0 scan_flops 0 slvt 0 buffers 0]
-    set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+    set counts [dict create cells 0 spares 0 taps 0 macros 0 flops 0 scan_flops 0 slvt 0 buffers 0]
+    set areas [dict create cells 0.0 spares 0.0 taps 0.0 macros 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -18,6 +18,8 @@ proc write_summary {path} {
             set kind macros
         } elseif {[string match TAPCELL* $name]} {
             set kind taps
+        } elseif {[string match spare_* [$inst getName]]} {
+            set kind spares
         } else {
             set kind cells
             if {[string match *_SL $name]} { dict incr counts slvt }
@@ -48,6 +50,8 @@ proc write_summary {path} {
     puts $file [format "core_area_um2 %.1f" $core_area]
     puts $file [format "keepout_in_core_um2 %.1f" $keepout_area]
     puts $file [format "utilization_pct %.1f" [expr {100 * $used / ($core_area - $keepout_area)}]]
+    puts $file [format "utilization_with_spares_pct %.1f" \
+        [expr {100 * ($used + [dict get $areas spares]) / ($core_area - $keepout_area)}]]
     dict for {kind count} $counts {
         puts $file "${kind} $count"
     }

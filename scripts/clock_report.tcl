@@ -100,11 +100,18 @@ set hold_area 0.0
 set hold_buffers 0
 set cells 0
 set slvt 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
@@ -116,14 +123,21 @@ foreach inst [$block getInsts] {
     }
 }
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set hold_share_all [expr {100.0 * $hold_area / ($cell_area + $spare_area)}]
 row "hold buffers" $hold_buffers "" 1
 row "hold buffer area (um2)" [format %.1f $hold_area] "" 1
-row "standard-cell area (um2)" [format %.1f $cell_area] "" 1
-row "hold buffers, share of standard-cell area (%)" [format %.2f $hold_share] "< $hold_buffer_limit_pct" \
+row "standard-cell area of the function (um2)" [format %.1f $cell_area] "" 1
+row "spare cells, area (um2)" [format "%d, %.1f" $spares $spare_area] "" 1
+row "hold buffers, share of the function's area (%)" [format %.2f $hold_share] "< $hold_buffer_limit_pct" \
     [expr {$hold_share < $hold_buffer_limit_pct}]
+row "hold buffers, share with spare cells (%)" [format %.2f $hold_share_all] "< $hold_buffer_limit_pct" \
+    [expr {$hold_share_all < $hold_buffer_limit_pct}]
 set slvt_share [expr {100.0 * $slvt / $cells}]
-row "SLVT instances, share (%)" [format "%.1f (%d of %d)" $slvt_share $slvt $cells] "<= $slvt_limit_pct" \
+set slvt_share_all [expr {100.0 * $slvt / ($cells + $spares)}]
+row "SLVT instances, share of the function's (%)" [format "%.1f (%d of %d)" $slvt_share $slvt $cells] "<= $slvt_limit_pct" \
     [expr {$slvt_share <= $slvt_limit_pct}]
+row "SLVT instances, share with spare cells (%)" [format "%.1f (%d of %d)" $slvt_share_all $slvt [expr {$cells + $spares}]] \
+    "<= $slvt_limit_pct" [expr {$slvt_share_all <= $slvt_limit_pct}]
 
 # Utilization of the core less the keep-out, fill left out
 set core [$block getCoreArea]
@@ -140,11 +154,12 @@ foreach blockage [$block getBlockages] {
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    if {[regexp {^(FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} continue
     set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $keepout_area}]
-row "utilization of the core less the keep-out (%)" [format %.1f [expr {100 * $used / $free_area}]] "" 1
+row "utilization of the core less the keep-out, function (%)" [format %.1f [expr {100 * $used / $free_area}]] "" 1
+row "utilization with spare cells (%)" [format %.1f [expr {100 * ($used + $spare_area) / $free_area}]] "" 1
 
 # Each pin's row after the figures of the block
 foreach pin_row $pin_rows {

@@ -2,6 +2,7 @@
 
 source flow/settings/platform.tcl
 source flow/settings/synth.tcl
+source flow/checks.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
@@ -119,11 +120,16 @@ read_sdc $handoff_dir/$sdc_name
 with_output_to_variable report { check_setup -verbose }
 set kind ""
 set bounded_count 0
+set spare_count 0
 set open_items {}
 foreach line [split $report "\n"] {
     if {[regexp {^Warning: (.*?)\.?$} $line -> kind]} continue
     set name [string trim $line]
     if {$name eq ""} continue
+    if {[string match "*unclocked register*" $kind] && [tied_spare_clock $name]} {
+        incr spare_count
+        continue
+    }
     if {[string match "*input ports missing set_input_delay*" $kind] && [bounded [list -from [get_ports $name]]]} {
         incr bounded_count
         continue
@@ -139,7 +145,7 @@ dict for {kind names} $open_items {
     fault "$kind, such as [join [lrange $names 0 4] {, }]"
 }
 set clocks [lmap clock [all_clocks] { get_name $clock }]
-puts "handoff-check: $sdc_name, clocks [join $clocks {, }], $bounded_count asynchronous inputs and endpoints bounded by a path delay"
+puts "handoff-check: $sdc_name, clocks [join $clocks {, }], $bounded_count asynchronous inputs and endpoints bounded by a path delay, $spare_count spare flip-flop clock pins held by a tie"
 
 # Report the slack of each corner, which must not be negative
 foreach corner $corners {

@@ -76,3 +76,25 @@ set macro_m5_spacing 0.28
 set macro_m5_pitch 1.04
 set macro_m5_offset 0.2
 set m6_m7_cut_pitch {0.34 0.08}
+
+# Spare cells: one cluster's cells in three rows from south to north, the tie cells in the middle
+set spare_flavour _ASAP7_75t_L
+set spare_layout {
+    {dff_0 SDFHx1 aoi22 AOI22x1 nand2_0 NAND2x1}
+    {xnor2 XNOR2x1 inv_0 INVx1 tie_low TIELOx1 tie_high TIEHIx1 nor2_0 NOR2x1 ao22 AO22x1 buf BUFx4}
+    {dff_1 SDFHx1 oai22 OAI22x1 nand2_1 NAND2x1 nor2_1 NOR2x1 inv_1 INVx1}
+}
+
+# Inputs tied low, by cell. The rest are tied high, which splits the cluster's 33 inputs 16 to 17.
+set spare_low_inputs {
+    dff_* {CLK D SE SI}
+    inv_* {A}
+    nor2_* {A B}
+    xnor2 {A B}
+}
+
+# Aim points: along each channel at most 14 um apart, over the open regions at most 20 um apart, and
+# the greatest distance that a cluster may lie from its point
+set spare_channel_pitch 14.0
+set spare_grid_pitch 20.0
+set spare_reach 6.0
