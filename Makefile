@@ -87,7 +87,7 @@ $(NETLIST): $(STAMPS)/synth
 floorplan: $(FLOORPLAN)
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	@scripts/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_COMMON)
+	@scripts/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/pdn.tcl $(LAYOUT_COMMON)
 
 $(FLOORPLAN): $(STAMPS)/floorplan
 	@echo "floorplan: log in $(FLOW_DIR)/floorplan.log"
@@ -95,7 +95,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan
 	@NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
 	@$(CHECK_LOG) $(FLOW_DIR)/floorplan.log
-	@grep -E '^(floorplan|check|scan):' $(FLOW_DIR)/floorplan.log
+	@grep -E '^(floorplan|check|scan|spare):' $(FLOW_DIR)/floorplan.log
 
 # Placement and timing repair
 place: $(PLACED)
@@ -143,7 +143,7 @@ ECO_DEF := $(FLOW_DIR)/eco.def
 eco: $(ECO_DEF)
 
 $(STAMPS)/eco: $(ROUTED) FORCE
-	@scripts/stamp.py $@ $(ROUTED) flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LAYOUT_COMMON)
+	@scripts/stamp.py $@ $(ROUTED) flow/eco.tcl flow/clock_arrivals.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LAYOUT_COMMON)
 
 $(ECO_DEF): $(STAMPS)/eco
 	@echo "eco: log in $(FLOW_DIR)/eco.log"
@@ -235,6 +235,19 @@ pictures: $(PLACED) $(FINAL_DEF)
 	    || { tail -5 $(FLOW_DIR)/picture_units.log; exit 1; }
 	@grep '^picture:' $(FLOW_DIR)/picture_units.log
 	@echo "pictures: $(FLOW_DIR)/units.png"
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/spares.png PICTURE_VIEW=spares PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_spares.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/picture_spares.log; exit 1; }
+	@grep '^picture:' $(FLOW_DIR)/picture_spares.log
+	@echo "pictures: $(FLOW_DIR)/spares.png"
+
+# Spare cells of the routed layout: count, area and the reach of each type. The farthest sites lie in
+# the west column's mouth, 15.5 um from the nearest clusters.
+SPARE_MAX_REACH ?= 16
+
+spare-report: $(FINAL_DEF)
+	python3 scripts/spare_report.py $(FINAL_DEF) --max-reach $(SPARE_MAX_REACH) \
+	    $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") -o runs/spare_report$(GRADE_SUFFIX).rst
 
 # Deck rule V0.M1.AUX.3 over the whole die, since the sign-off DRC runs on a sample of its windows
 check-v0: $(FINAL_GDS)
@@ -247,7 +260,7 @@ SIGNOFF_JOBS ?= 4
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-shift four-state-netlist clock-report check-v0 handoff; do \
+	for check in scan-shift four-state-netlist clock-report check-v0 spare-report handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -262,7 +275,7 @@ ci: grades-check ci-verify
 	@$(MAKE) --no-print-directory ci-bench GRADE=1250
 	@$(MAKE) --no-print-directory ci-layout GRADE=$(CI_GRADE)
 
-ci-layout: ci-flow equivalence early check-floorplan ci-scan-shift
+ci-layout: ci-flow equivalence early check-floorplan check-untimed ci-scan-shift
 
 ci-flow: place
 	@echo "ci-flow: passed, setup at SS in $(FLOW_DIR)/reports/place_setup.rpt"
@@ -287,15 +300,14 @@ equivalence: $(PLACED)
 early: $(PLACED)
 	signoff run $(CONFIG) --early $(PLACED)
 
-# Floorplan and scan targets on the placed design, and the checker on a faulty copy
+# Floorplan and scan targets on the placed design, and the check on faulty copies
 check-floorplan: $(PLACED)
-	python3 scripts/check_floorplan.py $(PLACED)
-	python3 scripts/faulty_def.py $(PLACED) tests/cases/floorplan_faults.txt $(FLOW_DIR)/faulty.def
-	@if python3 scripts/check_floorplan.py $(FLOW_DIR)/faulty.def; then \
-	    echo "check-floorplan: the faulty copy passed"; exit 1; \
-	else \
-	    echo "check-floorplan: the faulty copy failed as it must"; \
-	fi
+	scripts/check_floorplan_faults.sh $(PLACED) $(FLOW_DIR)/floorplan_faults
+
+# The untimed-pin check, which accepts only the tied clock pins of spare flip-flops, on faulty copies
+check-untimed: $(PLACED)
+	@START_DB=$(FLOW_DIR)/place.odb $(LAYOUT) scripts/check_untimed_faults.tcl > $(FLOW_DIR)/check_untimed.log 2>&1; \
+	    status=$$?; grep -E '^(check-untimed:|    )' $(FLOW_DIR)/check_untimed.log; exit $$status
 
 # Picture of the placed design
 picture: $(PLACED)
@@ -305,4 +317,4 @@ picture: $(PLACED)
 
 FORCE:
 
-.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check check-v0 pictures signoff ci-flow ci-signoff ci-bench ci-layout ci-scan-shift ci equivalence early check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route eco final clock-report clock-report-check check-v0 spare-report pictures signoff ci-flow ci-signoff ci-bench ci-layout ci-scan-shift ci equivalence early check-floorplan check-untimed picture FORCE

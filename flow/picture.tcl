@@ -53,6 +53,44 @@ if {$view eq "layout"} {
 # The views below must run under openroad -gui, with QT_QPA_PLATFORM=offscreen, because highlights and
 # labels are refused without the GUI.
 
+# Spare cells: the routed layout with every spare cell highlighted in one colour and a legend below the
+# die
+if {$view eq "spares"} {
+    set spare_group 1
+    set spare_colour yellow
+    set spares 0
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [[$inst getMaster] isBlock]} continue
+        gui::highlight_inst $name $spare_group
+        incr spares
+        if {[regexp {^spare_c(\d+)_} $name -> number]} {
+            dict incr clusters $number
+        }
+    }
+    if {!$spares} {
+        error "picture: no spare cells in $::env(PICTURE_DEF)"
+    }
+    set die [$block getDieArea]
+    set die_width [expr {[$die xMax] / double($dbu)}]
+    set die_height [expr {[$die yMax] / double($dbu)}]
+    set label "spare cells, $spares in [dict size $clusters] clusters"
+    add_label -position [list [expr {$die_width / 2}] -4.5] -anchor center -color $spare_colour -size 14 $label
+    puts [format "picture: %-20s %6d cells in %s" "spare cells" $spares $spare_colour]
+    puts "picture: [dict size $clusters] spare clusters"
+
+    # Keep the cells, macros, keep-out and pins of the routed layout, and hide the supply grid, the wires
+    # and the fill, which cover a cluster of 2.7 by 0.8 um at a quarter micron a pixel
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    save_image -resolution $resolution -area [list -1 -8 [expr {$die_width + 1}] [expr {$die_height + 1}]] \
+        [file normalize $::env(PICTURE_PNG)]
+    exit
+}
+
 # Name the unit of each cell. Synthesis keeps unit names on registers and clock gates only, so the
 # other cells take the unit that most of their neighbours have, over nets of up to 40 pins.
 set group_of [dict create]

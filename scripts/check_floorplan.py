@@ -42,18 +42,42 @@ puts [json::write object {*}$values]
     return json.loads(result.stdout)
 
 
-def read_sizes(lef_dir):
-    """Return the size of each master in the platform's LEF files, in microns."""
+def read_lef(lef_dir):
+    """Return the size of each master in the platform's LEF files, in microns, and its signal pins' directions."""
     sizes = {}
+    directions = {}
     for path in sorted(pathlib.Path(lef_dir).glob("*.lef")):
         master = None
+        pin = None
         for line in path.read_text(errors="replace").splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 master = words[1]
+                pin = None
+                directions.setdefault(master, {})
             elif master and len(words) >= 4 and words[0] == "SIZE":
                 sizes.setdefault(master, (float(words[1]), float(words[3])))
-    return sizes
+
+            # Start a pin with the direction its name suggests, because the LEF gives TIEHIx1's H none
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                directions[master][pin] = "OUTPUT" if pin in OUTPUT_PINS else "INPUT"
+            elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                directions[master][pin] = words[1]
+            elif pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                del directions[master][pin]
+                pin = None
+            elif pin and words == ["END", pin]:
+                pin = None
+    return sizes, directions
+
+
+def def_section(text, name):
+    """Return the body of a DEF section, or None where the DEF has none."""
+    start = re.search(rf"^{name} \d+ ;", text, re.M)
+    if not start:
+        return None
+    return text[start.end():text.index(f"\nEND {name}", start.end())]
 
 
 def read_def(path):
@@ -68,15 +92,15 @@ def read_def(path):
         x, y, count, rows, step_x, step_y = (int(value) for value in match.groups())
         design["rows"].append((x / units, y / units, (x + count * step_x) / units))
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+    placement = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+    for match in re.finditer(r"^\s*- (\S+) (\S+)([^;]*);", def_section(text, "COMPONENTS"), re.M):
         name, master, rest = match.groups()
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        place = placement.search(rest)
         if place:
             status, x, y, orient = place.groups()
-            design["components"][name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+            design["components"][name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient, status)
         else:
-            design["components"][name.replace("\\", "")] = (master, None, None, None)
+            design["components"][name.replace("\\", "")] = (master, None, None, None, None)
 
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.M | re.S):
@@ -108,13 +132,15 @@ def read_def(path):
             design["supply_wires"].append((layer, [value / units for value in box]))
 
     for name in ("SPECIALNETS", "NETS"):
-        section = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        section = def_section(text, name)
         if section:
-            design["layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d+)", section.group(1)))
-            if name == "NETS":
-                for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1), re.M | re.S):
-                    pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
-                    design["nets"][match.group(1)] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+            design["layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d+)", section))
+
+    # Take a net's connections alone, which stop where its options and wiring begin
+    connection = re.compile(r"\( (\S+) (\S+) \)")
+    for match in re.finditer(r"^\s*- (\S+)((?:\s+\( \S+ \S+ \))*)", def_section(text, "NETS") or "", re.M):
+        pins = connection.findall(match.group(2))
+        design["nets"][match.group(1)] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
     return design
 
 
@@ -144,6 +170,68 @@ def scan_source(design, flop):
     return None
 
 
+def cluster_of(name):
+    """Return the cluster of a spare cell, spare_c00 for spare_c00_inv_0."""
+    match = re.match(r"spare_c\d+(?=_)", name)
+    return match.group(0) if match else None
+
+
+def spare_faults(design, planned, placed, directions):
+    """Return what keeps the placed spare cells from being as the floorplan placed and tied them."""
+    faults = []
+    if not planned and not placed:
+        return ["no spare cells"]
+
+    # Compare each cell with the floorplan
+    for name, (master, x, y, orient, status) in sorted(planned.items()):
+        if name not in placed:
+            faults.append(f"{name} is missing")
+            continue
+        now_master, now_x, now_y, now_orient, now_status = placed[name]
+        if now_master != master:
+            faults.append(f"{name} resized from {master} to {now_master}")
+        if (now_x, now_y, now_orient) != (x, y, orient):
+            where = "unplaced" if now_x is None else f"{now_x:.3f} {now_y:.3f} {now_orient}"
+            faults.append(f"{name} moved from {x:.3f} {y:.3f} {orient} to {where}")
+        if now_status != "FIXED":
+            faults.append(f"{name} is {now_status or 'unplaced'}, not FIXED")
+    faults += [f"{name} is not in the floorplan" for name in sorted(placed.keys() - planned.keys())]
+
+    # Find the nets of each pin and the tie nets of each cluster
+    nets_of = {}
+    tie_cells = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            nets_of.setdefault((inst, pin), []).append(net)
+            master = placed.get(inst, ("",))[0]
+            if master.startswith(("TIELO", "TIEHI")) and directions.get(master, {}).get(pin) == "OUTPUT":
+                tie_cells.setdefault(net, []).append(inst)
+    ties = {net: cluster_of(cells[0]) for net, cells in tie_cells.items()}
+    faults += [f"{net} is driven by {' and '.join(cells)}" for net, cells in sorted(tie_cells.items()) if len(cells) > 1]
+
+    # Hold every input to a tie of its own cluster and every other output open
+    for name, (master, *place) in sorted(placed.items()):
+        if master not in directions:
+            faults.append(f"{name} has a master {master} that the LEF lacks")
+            continue
+        tie = master.startswith(("TIELO", "TIEHI"))
+        for pin, direction in sorted(directions[master].items()):
+            nets = nets_of.get((name, pin), [])
+            if direction == "INPUT" and not nets:
+                faults.append(f"{name} {pin} is on no net")
+            elif direction == "INPUT":
+                faults += [f"{name} {pin} is on {net}, not a tie of {cluster_of(name)}"
+                           for net in nets if ties.get(net) != cluster_of(name)]
+            elif not tie:
+                faults += [f"{name} {pin} drives {net}" for net in nets]
+
+    # Keep other cells off the tie nets
+    for net, cluster in sorted(ties.items()):
+        faults += [f"{net} of {cluster} reaches {inst} {pin}" for inst, pin in design["nets"][net]
+                   if cluster_of(inst) != cluster]
+    return faults
+
+
 def row_height(design):
     """Height of a row, from the spacing of the row origins."""
     heights = sorted({row[1] for row in design["rows"]})
@@ -160,16 +248,21 @@ class Report:
         if not passed:
             self.failed += 1
 
+    def figure(self, name, text):
+        print(f"      {name}: {text}")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed_def", help="placed DEF of mammoth_dfe")
+    parser.add_argument("--floorplan",
+                        help="floorplan DEF that placed the spare cells, by default floorplan.def beside the placed DEF")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading the settings and {args.placed_def}")
     settings = read_settings()
     value = lambda name: settings[name][0]
-    sizes = read_sizes(value("lef_dir"))
+    sizes, directions = read_lef(value("lef_dir"))
     design = read_def(args.placed_def)
     report = Report()
 
@@ -204,7 +297,7 @@ def main():
         missing = [layer for layer in settings["keepout_layers"] if layer not in layers]
         report.check("keep-out routing", not missing,
                      f"routing blockages on {', '.join(sorted(layers)) or 'no layer'}" + (f", missing {', '.join(missing)}" if missing else ""))
-        inside = [name for name, (master, x, y, orient) in design["components"].items()
+        inside = [name for name, (master, x, y, orient, status) in design["components"].items()
                   if x is not None and master in sizes
                   and overlaps((x, y, x + sizes[master][0], y + sizes[master][1]), keepout)]
         report.check("keep-out empty", not inside,
@@ -214,17 +307,41 @@ def main():
                      f"none of {len(design['supply_wires'])} supply wires enters it" if not crossing
                      else f"{len(crossing)} supply wires enter it, on {', '.join(sorted(set(crossing)))}")
 
-    # Utilization of the core less the keep-out
-    used = sum(sizes[master][0] * sizes[master][1] for master, *place in design["components"].values()
-               if master in sizes and not master.startswith("FILLER") and not master.startswith("DECAP"))
+    # Sort the instances into the function's cells, macros, spares and physical cells
+    area = lambda master: sizes[master][0] * sizes[master][1] if master in sizes else 0.0
+    function_cells = {}
+    spare_cells = {}
+    macro_area = 0.0
+    tap_area = 0.0
+    for name, (master, *place) in design["components"].items():
+        if master in macro_names:
+            macro_area += area(master)
+        elif master == value("tap_cell"):
+            tap_area += area(master)
+        elif name.startswith("spare_"):
+            spare_cells[name] = master
+        elif master != value("tap_cell") and not master.startswith(("FILLER", "DECAP")):
+            function_cells[name] = master
+    function_area = sum(area(master) for master in function_cells.values())
+    spare_area = sum(area(master) for master in spare_cells.values())
+    slvt = sum(1 for master in function_cells.values() if master.endswith("_SL"))
+    hold = sum(area(master) for name, master in function_cells.items() if name.startswith("hold"))
+    report.figure("function cells", f"{len(function_cells)} cells of {function_area:.1f} um2, "
+                  f"{100 * slvt / max(1, len(function_cells)):.1f}% of them SLVT, "
+                  f"hold buffers {100 * hold / max(1.0, function_area):.1f}% of their area")
+    report.figure("spare cells", f"{len(spare_cells)} cells of {spare_area:.1f} um2")
+
+    # Utilization of the core less the keep-out, by the function's cells, taps and macros, with the spares apart
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if keepout:
         inner = [max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3])]
         core_area -= max(0.0, inner[2] - inner[0]) * max(0.0, inner[3] - inner[1])
-    utilization = 100 * used / core_area
+    utilization = 100 * (function_area + tap_area + macro_area) / core_area
+    spare_share = 100 * spare_area / core_area
     target = 100 * float(value("planned_utilization"))
     report.check("utilization", abs(utilization - target) <= UTILIZATION_POINTS,
-                 f"{utilization:.1f}% of the core less the keep-out, target {target:.0f}%")
+                 f"{utilization:.1f}% of the core less the keep-out for the function's cells, taps and macros, "
+                 f"target {target:.0f}%, with {spare_share:.1f}% of spare cells {utilization + spare_share:.1f}% in all")
 
     # Macros: orientation, south row flush with the core, inner columns against the keep-out
     allowed = {"R0": "N", "MY": "FN", "R180": "S", "MX": "FS"}
@@ -271,7 +388,7 @@ def main():
                  f"{len(design['pins'])} pins on their sides" if not wrong else "; ".join(wrong[:6]))
 
     # Scan flops and chains
-    flops = {name: place[0] for name, place in design["components"].items() if re.match(r"(DFF|SDF)", place[0])}
+    flops = {name: master for name, master in function_cells.items() if re.match(r"(DFF|SDF)", master)}
     scan = [name for name, master in flops.items() if master.startswith("SDF")]
     share = len(scan) / max(1, len(flops))
     report.check("scan flops", share >= SCAN_SHARE, f"{len(scan)} of {len(flops)} flops are scan flops ({100 * share:.1f}%)")
@@ -284,6 +401,22 @@ def main():
         report.check("scan chains", not chains_expected,
                      f"not yet stitched: {looped} scan flops hold their own QN on SI"
                      + ("" if not chains_expected else ", and chains are expected"))
+
+    # Spare cells, held to the floorplan that placed them
+    floorplan_def = pathlib.Path(args.floorplan or pathlib.Path(args.placed_def).parent / "floorplan.def")
+    if not floorplan_def.is_file():
+        report.check("spare cells", False, f"no floorplan DEF {floorplan_def} to hold them to")
+    else:
+        planned = {name: place for name, place in read_def(floorplan_def)["components"].items()
+                   if name.startswith("spare_")}
+        placed = {name: place for name, place in design["components"].items() if name.startswith("spare_")}
+        faults = spare_faults(design, planned, placed, directions)
+        clusters = {cluster_of(name) for name in placed}
+        summary = f"{len(clusters)} clusters, {len(placed)} cells, {spare_area:.1f} um2"
+        more = f", and {len(faults) - 6} more faults" if len(faults) > 6 else ""
+        report.check("spare cells", not faults,
+                     f"{summary}, fixed as in {floorplan_def.name}, inputs tied and outputs open" if not faults
+                     else f"{summary}, " + "; ".join(faults[:6]) + more)
 
     # Routing layers
     limits = tomllib.loads(LIMITS.read_text())

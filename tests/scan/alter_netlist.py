@@ -32,6 +32,9 @@ def pin_net(text, name, pin):
 
 def set_pin(text, name, pin, net):
     match = find_instance(text, name)
+    # An escaped name ends at white space, which must stay ahead of the closing parenthesis
+    if net.startswith("\\"):
+        net += " "
     statement = re.sub(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({net})", match.group(0), count=1)
     return text[:match.start()] + statement + text[match.end():]
 
@@ -45,6 +48,14 @@ def flop(chains, word):
     chain, _, position = word.partition(":")
     members = chains[int(chain)]["flops"]
     return members[int(position) % len(members)], members, int(position) % len(members)
+
+
+def spare_flop(record, word):
+    """Return a spare flop of the tracer's list by its index, counted round"""
+    spares = record.get("spare_flops", [])
+    if not spares:
+        sys.exit("alter_netlist: the tracer found no spare flops in the netlist")
+    return spares[int(word) % len(spares)]
 
 
 def clock_gate_of(netlist, name):
@@ -72,12 +83,18 @@ def main():
     action.add_argument("--invert-si", metavar="CHAIN:POSITION", help="put an inverter ahead of a flop's SI pin")
     action.add_argument("--close-gate", metavar="CHAIN:POSITION",
                         help="hold shut the clock gate of the first gated flop from this one on")
+    action.add_argument("--unspare", metavar="INDEX",
+                        help="drop the spare_ prefix from the name of a spare flop, taken by its index in the tracer's "
+                             "list of spare flops")
+    action.add_argument("--clock-spare", nargs=2, metavar=("INDEX", "CHAIN:POSITION"),
+                        help="move the clock pin of a spare flop from its tie net to the clock net of a chain flop")
     parser.add_argument("--cell-flavour", default="L")
     parser.add_argument("--top", default="mammoth_dfe")
     args = parser.parse_args()
 
     text = pathlib.Path(args.netlist).read_text()
-    chains = {chain["index"]: chain for chain in json.loads(pathlib.Path(args.chains).read_text())["chains"]}
+    record = json.loads(pathlib.Path(args.chains).read_text())
+    chains = {chain["index"]: chain for chain in record["chains"]}
 
     # Open an SI pin
     if args.cut_si:
@@ -105,6 +122,27 @@ def main():
         text = set_pin(text, gate, "ENA", "1'b0")
         text = set_pin(text, gate, "SE", "1'b0")
         change = f"clock gate {gate} of {member} held shut"
+
+    # Rename a spare flop, so that it is an off-chain scan flop with a tied clock but no spare's name
+    elif args.unspare:
+        name = spare_flop(record, args.unspare)
+        new_name = name.removeprefix("spare_")
+        if re.search(rf"(?<![\w\\]){re.escape(new_name)}(?!\w)", text):
+            sys.exit(f"alter_netlist: the netlist already names {new_name}")
+        match = find_instance(text, name)
+        statement = re.sub(rf"\\?{re.escape(name)}(?=\s*\()", new_name, match.group(0), count=1)
+        text = text[:match.start()] + statement + text[match.end():]
+        change = f"spare flop {name} renamed {new_name}"
+
+    # Clock a spare flop from the clock net of a chain flop
+    elif args.clock_spare:
+        index, word = args.clock_spare
+        name = spare_flop(record, index)
+        clocked, _, _ = flop(chains, word)
+        net = pin_net(text, clocked, "CLK")
+        tie = pin_net(text, name, "CLK")
+        text = set_pin(text, name, "CLK", net)
+        change = f"CLK of spare flop {name} moved from {tie} to {net}, the clock net of {clocked}"
 
     # Put an inverter into one link
     elif args.invert_si:

@@ -102,6 +102,18 @@ def domain_of(netlist, instance, cache):
     return f"{port} falling" if falling else port
 
 
+def tied_clock(netlist, instance):
+    """Return the tie cell that alone drives a flop's clock net, or None"""
+    net = netlist.pins[instance].get("CLK")
+    if net is None or net in netlist.inputs:
+        return None
+    drivers = netlist.drivers.get(net, [])
+    if len(drivers) != 1:
+        return None
+    driver, _ = drivers[0]
+    return driver if re.match(r"TIE(LO|HI)", base_name(netlist.cells[driver])) else None
+
+
 def trace_chain(netlist, index, owner, clock_cache):
     """Follow one chain from scan_in[index] to scan_out[index]"""
     start = f"scan_in[{index}]"
@@ -204,15 +216,27 @@ def main():
                    if port.startswith("scan_in[") and int(port[8:-1]) not in expected)
     if extra:
         faults.append(f"scan inputs with no expected chain: {', '.join(extra)}")
-    orphans = [name for name in scan_flops if name not in owner]
-    if orphans:
-        faults.append(f"{len(orphans)} scan flops are on no chain, such as {', '.join(orphans[:3])}")
+    # A spare flop is on no chain: its name starts with spare_ and a tie cell alone drives its clock.
+    # Any other scan flop off the chains is a fault, a spare_ one whose clock is not tied too.
+    off_chain = [name for name in scan_flops if name not in owner]
+    spares = [name for name in off_chain if name.startswith("spare_") and tied_clock(netlist, name)]
+    orphans = [name for name in off_chain if name not in set(spares)]
+    print(f"trace_chains: {len(spares)} spare flip-flops, clock tied, on no chain")
+    untied = [name for name in orphans if name.startswith("spare_")]
+    if untied:
+        examples = ", ".join(f"{name} (CLK on {netlist.pins[name].get('CLK')})" for name in untied[:3])
+        faults.append(f"{len(untied)} spare flops are on no chain and their clock is not held by a tie cell, "
+                      f"such as {examples}")
+    others = [name for name in orphans if not name.startswith("spare_")]
+    if others:
+        faults.append(f"{len(others)} scan flops are on no chain, such as {', '.join(others[:3])}")
     if not scan_flops:
         faults.append("the netlist has no scan flops")
 
     if args.json:
         cells = sorted(set(netlist.cells.values()) - {"ASSIGN"})
-        record = {"netlist": str(path), "top": args.top, "cells": cells, "chains": chains}
+        record = {"netlist": str(path), "top": args.top, "cells": cells, "spares": len(spares),
+                  "spare_flops": sorted(spares), "chains": chains}
         pathlib.Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
     for fault in faults:
         print(f"trace_chains: FAULT {fault}")
@@ -220,7 +244,7 @@ def main():
         print(f"trace_chains: {len(faults)} faults")
         sys.exit(1)
     print(f"trace_chains: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, "
-          f"longest {max(chain['length'] for chain in chains)}")
+          f"longest {max(chain['length'] for chain in chains)}, {len(spares)} spare flops off the chains")
 
 
 if __name__ == "__main__":
