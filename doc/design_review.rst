@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work, and again
 later from the plan alone. Every finding below has its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named by their ``+test=`` value, and layout runs by their
-number in ``runs/``. Every testbench run and check named below passed in the
-release run of release 1.1, run 19 on commit ``515df6e``, for both speed
-grades.
+number in ``runs/``. Every testbench run and check named in the first four
+reviews passed in the release run of release 1.1, run 19 on commit
+``515df6e``, for both speed grades.
 
 First review
 ------------
@@ -349,3 +349,87 @@ synthesis and layout.
        -24.7 ps FF at 1.25 GHz, -35.3 and -23.6 ps at 1.125 GHz, every pin
        at least 5.3 ps inside. Hold into the macros at FF +19.9 and
        +18.0 ps.
+
+Fifth review: the spare cells
+-----------------------------
+
+The plan for the spare cells of release 1.2 was reviewed by a reader who had
+no part in it, from the requirements, the plan, the flow scripts and checks
+of release 1.1 and the sign-off's notes on its frozen check. The reader worked
+the spare cells through every stage and check. Five findings held, three of
+them serious, and the plan is fixed. The sign-off's equivalence, structure and
+frozen checks and the repair of constant nets were found sound for spare
+cells. Run 20 (``runs/20_spare_cells.rst``) records the runs that cover these
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The flow's constraint check fails on every pin that
+       ``check_setup -no_clock`` lists, and it lists the clock pin of every
+       tied spare flip-flop as a register clock without a clock, at the
+       floorplan, at placement and at the tree. The hand-off timing check
+       does the same. No SDC exception removes a pin from that list.
+     - serious
+     - Both checks accept a register clock pin that a tie holds constant on
+       a ``spare_`` cell, and nothing else, and print the count (68). No
+       exception is written.
+     - Placement in CI with the spare cells, and ``make check-untimed``,
+       which must fail the check on a tied clock pin of a cell that is not
+       a spare and on a spare whose clock a cell other than a tie drives
+   * - 17
+     - The scan stitcher looks up the chain clock of every scan flop and
+       stops at the first spare, whose clock is tied, so placement fails.
+       With the spares skipped, the chain tracer would still find them as
+       scan flops on no chain and fail the scan shift step in CI and in
+       ``make signoff``.
+     - serious
+     - The stitcher leaves the tied ``spare_`` flip-flops off the chains,
+       and the tracer reports them as spare.
+     - Scan shift simulation in CI, ``make scan-shift-faults`` (cases
+       ``spare_renamed`` and ``spare_clocked`` must fail), and the floorplan
+       and scan check with the spare count
+   * - 18
+     - The floorplan check holds placed utilization within 3 points of 54%.
+       The 1.25 GHz grade placed at 57.0% in run 16, and the spare cells add
+       about 0.5 points, so CI fails.
+     - serious
+     - Utilization, cell count, SLVT share and hold-buffer share are given
+       for the function's cells, with the spare cells counted apart and the
+       total utilization beside them.
+     - ``make check-floorplan`` on the placements of both grades
+   * - 19
+     - The channels between the macro columns are about 14 um wide. A
+       uniform 20 um grid puts points inside macro columns, leaves the east
+       channel (feedback lanes 8 to 15 and the trellis decoder) without a
+       cluster and sites 24 um or more from any cluster. Only 15 to 26 of
+       its 40 points are legal. A cluster of x1 cells is about 2 um2, not
+       1.5.
+     - moderate
+     - A line of clusters along the middle of each channel, 13.2 um apart,
+       and a grid of at most 20 um over the open regions, 34 clusters in
+       all. The specification derives their count, area and reach.
+     - Spare report of each grade's routed layout (``make spare-report``:
+       count by type, area, largest distance from a site to the nearest
+       cluster) and the layout picture
+   * - 20
+     - 3,284 of 6,713 registers sit behind 535 clock gates, and each
+       macro's clock gate and buffer sit at its clock pins. A spare
+       flip-flop on the nearest leaf beside a macro would take a gated clock
+       that pulses only on a bank access, or join the scheduled macro group.
+       A metal-only change cannot resize the leaf's driver to take the
+       extra wire.
+     - moderate
+     - A spare flip-flop takes the nearest ungated leaf net of the
+       ``core_clk`` register tree, one driven by a tree buffer, through the
+       cluster's BUFx4 where the wire is long, and is timed with that net's
+       insertion delay.
+     - The rule as the specification (Spare cells) and the integration
+       notes state it, by which a later metal-only change is timed

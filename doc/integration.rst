@@ -296,6 +296,86 @@ A chain of 961 flops takes 9.6 us to load at 100 MHz. The scan shift
 simulation of run 19 shifted patterns through all eight chains of each
 grade's final netlist with the clocks in phase, and every bit arrived.
 
+Spare cells
+-----------
+
+From release 1.2 each grade carries 510 spare cells for a later change in
+metal alone, in 34 clusters of 15 LVT cells (``_ASAP7_75t_L``): two SDFHx1
+flip-flops, two INVx1, two NAND2x1, two NOR2x1, one each of AOI22x1, OAI22x1,
+XNOR2x1, AO22x1 and BUFx4, and a TIELOx1 and a TIEHIx1. They are named
+``spare_cNN_`` followed by the cell (``spare_c07_nand2_1``, for example). A
+line of clusters runs along the middle of each channel between the macro
+columns, and a grid at most 20 um apart covers the edge strips and the centre
+north of the keep-out. ``specification.rst`` (Spare cells) gives the layout
+and its reach. The clusters are fixed in the floorplan, at the same positions
+in both grades. Both hand-off netlists and the GDS contain the spare cells,
+and the final DEF of each grade (``build/flow/final.def`` and
+``build/flow_1250/final.def``) gives every cell's position. Each cluster
+takes 2.70 x 0.81 um of three rows from the corner in the table below, with
+the flip-flops at its west edge and the tie cells in the middle row. The
+spare reports (``runs/spare_report.rst`` and ``runs/spare_report_1250.rst``)
+give the count and area by type and the reach.
+
+============= ============ ================ =================
+Cluster       Region       West edge x (um) South edge y (um)
+============= ============ ================ =================
+``spare_c00`` west strip   7.236            11.070
+``spare_c01`` west strip   7.236            29.430
+``spare_c02`` west strip   7.236            48.060
+``spare_c03`` west strip   7.236            66.690
+``spare_c04`` west strip   7.236            85.050
+``spare_c05`` west channel 34.614           8.370
+``spare_c06`` west channel 34.614           21.600
+``spare_c07`` west channel 34.614           34.830
+``spare_c08`` west channel 34.614           48.060
+``spare_c09`` west channel 34.614           61.290
+``spare_c10`` west channel 34.614           74.520
+``spare_c11`` west channel 34.614           87.750
+``spare_c12`` centre       61.722           30.240
+``spare_c13`` centre       76.248           30.240
+``spare_c14`` centre       90.774           30.240
+``spare_c15`` centre       61.722           48.060
+``spare_c16`` centre       90.774           48.060
+``spare_c17`` centre       61.722           66.690
+``spare_c18`` centre       90.774           66.690
+``spare_c19`` centre       61.722           85.050
+``spare_c20`` centre       76.248           85.050
+``spare_c21`` centre       90.774           85.050
+``spare_c22`` east channel 117.774          8.370
+``spare_c23`` east channel 117.774          21.600
+``spare_c24`` east channel 117.774          34.830
+``spare_c25`` east channel 117.774          48.060
+``spare_c26`` east channel 117.774          61.290
+``spare_c27`` east channel 117.774          74.520
+``spare_c28`` east channel 117.774          87.750
+``spare_c29`` east strip   145.152          11.070
+``spare_c30`` east strip   145.152          29.430
+``spare_c31`` east strip   145.152          48.060
+``spare_c32`` east strip   145.152          66.690
+``spare_c33`` east strip   145.152          85.050
+============= ============ ================ =================
+
+Every input of a spare cell is tied to its own cluster's ``spare_cNN_low`` or
+``spare_cNN_high`` net, and every output is open. The flip-flops' clock, data
+and scan pins are tied low, so they are on no clock tree and no scan chain.
+The spare cells add leakage only. Static timing lists the 68 tied clock pins
+as register clocks without a clock. The block's checks accept those pins and
+nothing else, and no timing exception covers them, so if you time the block
+flat you will find them in the same list.
+
+A change that takes a spare flip-flop connects its clock to the nearest
+ungated leaf net of the ``core_clk`` register tree, one driven by a clock-tree
+buffer, through the cluster's BUFx4 where the wire is long. It must not take
+the output of a clock gate, or a net of the macro branch, which clocks the
+register-file macros 30 ps early as a scheduled group. The flip-flop is then
+timed with that net's insertion delay, and the leaf's driver cannot be
+resized in metal.
+
+``make final`` keeps the routed database of each grade
+(``build/flow/final.odb`` and ``build/flow_1250/final.odb``) as the start of a
+metal-only change. The flow is deterministic with ``THREADS=8``, so the
+committed files build the same database again.
+
 Segment formats
 ---------------
 

@@ -11,8 +11,8 @@ decisions that leave the block. The block is hardened flat as one level,
 
 The ports and registers are specified in ``interface.rst``. This document
 gives the signal format, the arithmetic that the reference model and the RTL
-share bit for bit, the units and their pipelines, the memories, the clocking
-and the floorplan.
+share bit for bit, the units and their pipelines, the memories, the clocking,
+the floorplan and the spare cells.
 
 Signal format
 -------------
@@ -677,11 +677,14 @@ FF. Every pin lies at least 5 ps inside the window of -30 +/- 15 ps at both
 corners only for an SS mean between about -38 and -31.5 ps. The tree is
 therefore tuned at SS to -34.5 ps routed, which gives about -23 ps at FF.
 Routed wires make the branch later against the registers than the estimate
-at the tree, by about 3 ps at SS and 1.5 ps at FF, and the tree allows for
-that. Delay buffers bring each column to within half a buffer's delay of the
-aim, the branch's root buffer then takes the size that brings the latest
-column earliest, and each column's group buffer the size that leaves the
-widest margin inside the window at both corners. The clock report gives each
+at the tree, by about 3 ps at SS and 1.5 ps at FF on average, and the tree
+allows for that. Delay buffers bring each column to within half a buffer's
+delay of the aim, the branch's root buffer then takes the size that brings the
+latest column earliest, and each column's group buffer the size that leaves the
+widest margin inside the window at both corners. Single columns moved by -1 to
++7 ps between the tree and the routed layout, so the hold ECO sizes each group
+buffer once more on the extracted wires, for the widest margin at both
+corners, and routes it again with the hold buffers. The clock report gives each
 pin's offset at both corners and the least distance inside the window. Hold buffers at the macro inputs are
 budgeted for the smaller FF offset.
 
@@ -691,6 +694,127 @@ macro paths as the tree will clock them. The clock tree stage removes that
 latency before it builds the tree, because a latency on a pin would hold the
 clock ideal from that pin on. The later stages and sign-off time the built
 tree with propagated clocks only.
+
+Spare cells
+-----------
+
+From release 1.2 both grades carry spare cells, so that a functional change
+after the base layers are made can be carried out in metal alone. They have
+no function until such a change, and the RTL and the testbench are unchanged.
+
+Clusters
+~~~~~~~~
+
+The cells stand in 34 clusters, laid out by region so that every
+standard-cell site lies near one. The two channels between the macro columns
+are 14.4 um wide, narrower than any useful grid pitch, so each channel takes a
+line of clusters along its middle. The open regions take a grid with points at
+most 20 um apart. The x positions below are those of each cluster's tie-low
+cell.
+
+============================== ======== ===================================================
+Region                         Clusters Positions
+============================== ======== ===================================================
+west strip (input FIFOs)       5        x = 8.0 um
+west channel                   7        x = 35.4 um, 13.2 um apart
+centre, north of the keep-out  10       three columns 14.5 um apart, none inside
+                                        ``decision_hist``
+east channel                   7        x = 118.6 um, 13.2 um apart
+east strip (trellis decoder    5        x = 146.0 um
+and output stage)
+============================== ======== ===================================================
+
+The floorplan script places the clusters after the macros, pins and taps and
+before global placement. Each cluster goes to the free place in the rows
+nearest its point and is fixed there. The clusters keep clear of the macros
+and their halos, the PLL keep-out and the blockages at the channels' mouths,
+and a point inside one of them takes no cluster. The floorplan is the same in
+both grades, and so are the clusters.
+
+Each cluster holds 15 LVT cells (``_ASAP7_75t_L``) of the sizes that the flow
+uses, in three rows of at most 2.70 um, with the tie cells in the middle row.
+A cluster therefore fits in 2.70 x 0.81 um. Each cell is named
+``spare_cNN_`` followed by its name below, with NN the cluster from 00 to 33,
+so scripts, reports and the sign-off's frozen check find the spare cells by
+pattern. The AO22 serves as a multiplexer, and the flip-flops are of the
+design's scan type.
+
+=========== ===== ========================== ========== ===================================
+Cell        Count Names                      Width (um) Inputs
+=========== ===== ========================== ========== ===================================
+SDFHx1      2     ``dff_0``, ``dff_1``       1.350      CLK, D, SI and SE low
+AOI22x1     1     ``aoi22``                  0.540      high
+OAI22x1     1     ``oai22``                  0.540      high
+NAND2x1     2     ``nand2_0``, ``nand2_1``   0.324      high
+NOR2x1      2     ``nor2_0``, ``nor2_1``     0.324      low
+XNOR2x1     1     ``xnor2``                  0.648      low
+INVx1       2     ``inv_0``, ``inv_1``       0.162      low
+AO22x1      1     ``ao22``                   0.486      high
+BUFx4       1     ``buf``                    0.378      high
+TIELOx1     1     ``tie_low``                0.162      drives ``spare_cNN_low``
+TIEHIx1     1     ``tie_high``               0.162      drives ``spare_cNN_high``
+=========== ===== ========================== ========== ===================================
+
+Every input is tied by its own cluster's tie cells, 16 pins low through
+``spare_cNN_low`` and 17 high through ``spare_cNN_high``, and every output is
+left open. The flip-flops' clock, data and scan pins are tied low, so they are
+on no clock tree and no chain and draw no clock power.
+
+Through the flow
+~~~~~~~~~~~~~~~~
+
+The spare cells other than the flip-flops, and the tie nets, are marked
+do-not-touch in the database, so sizing, buffering and repair leave them. The
+flip-flops are not marked, because a do-not-touch flip-flop stops the clock
+tree builder, and are kept by being fixed and off every clock net and chain.
+
+Static timing lists the tied clock pins as register clocks without a clock,
+and no constraint removes them from that list. The flow's untimed-pin check
+and the hand-off timing check therefore accept a register clock pin that a
+tie holds constant on a ``spare_`` cell, and nothing else, and print how many
+they accepted (68, two a cluster). No timing exception is written for spare
+cells. The scan stitcher leaves the tied ``spare_`` flip-flops off the chains,
+and the chain tracer reports them as spare.
+
+Utilization, cell count, SLVT share and hold-buffer share are given for the
+function's cells, with the spare cells counted apart and the total
+utilization beside them. ``make check-floorplan`` reports them so, and fails
+on a spare cell that is missing, moved, resized or not fixed, on a spare input
+that is not tied and on a spare output that is connected.
+
+Count, area and reach
+~~~~~~~~~~~~~~~~~~~~~
+
+The widths of a cluster's cells add up to 7.236 um of row, 1.954 um2. The 34
+clusters hold 510 cells in 66.4 um2, about 1.4% of the function's
+standard-cell area at placement (about 4,800 um2) and 1.3% once routed. On
+the core less the keep-out they add 0.5 points of utilization.
+
+A site in a grid region lies at most about 14 um from the nearest grid point,
+half the diagonal of a 20 um square. A site in a channel lies at most about
+9.8 um from the nearest cluster of its line, from half the 14.4 um width and
+half the 13.2 um pitch. The sites between two macros of a column, under the
+soft blockage of the column's mouth, lie further out, because no cluster
+stands in a mouth. The farthest of them, in the west column's mouth, lie
+15.5 um from the nearest clusters. Only repair and clock buffers are placed
+there, and every other site lies within 13.6 um.
+
+``make spare-report`` measures the count by type, the area and the largest
+distance from a site to the nearest cell of each type on each grade's routed
+layout, and fails on an incomplete cluster or a reach over 16 um. It writes
+``runs/spare_report.rst`` and ``runs/spare_report_1250.rst``.
+
+Clock of a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that takes a spare flip-flop connects its clock to the nearest
+ungated leaf net of the ``core_clk`` register tree, which is a net driven by a
+clock-tree buffer. It must never take the output of a clock gate, which
+pulses only when the gate is enabled, nor a net of the macro branch, which
+belongs to the scheduled group at -30 ps. Where the wire is long, the
+cluster's BUFx4 drives it. The flip-flop is then timed with that net's
+insertion delay. A metal-only change cannot resize the leaf's driver, so the
+added wire and pins must be within what that driver can take.
 
 RTL freeze
 ----------

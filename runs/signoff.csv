@@ -1,29 +1,29 @@
 name,figure,value
 mammoth_dfe,bench_symbol_rate_msps,46.868
-mammoth_dfe,cell_area_um2,5049.62
+mammoth_dfe,cell_area_um2,5098.67
 mammoth_dfe,core_area_um2,14172.7
 mammoth_dfe,die_area_um2,15043.1
 mammoth_dfe,excepted_endpoints,1740
 mammoth_dfe,exceptions,8
-mammoth_dfe,hold_slack_ns,0.009315
+mammoth_dfe,hold_slack_ns,0.00949
 mammoth_dfe,max_delays_ns,0.8888
 mammoth_dfe,period_ns,0.8888
-mammoth_dfe,power_mw,55.5677
-mammoth_dfe,setup_slack_ns,0.039946
+mammoth_dfe,power_mw,55.4266
+mammoth_dfe,setup_slack_ns,0.046761
 mammoth_dfe,synth_cells,26983
-mammoth_dfe,timed_endpoints,30264
-mammoth_dfe,wire_length_um,191376
+mammoth_dfe,timed_endpoints,30260
+mammoth_dfe,wire_length_um,187231
 mammoth_dfe_1250,bench_symbol_rate_msps,52.082
-mammoth_dfe_1250,cell_area_um2,5118.29
+mammoth_dfe_1250,cell_area_um2,5216.36
 mammoth_dfe_1250,core_area_um2,14172.7
 mammoth_dfe_1250,die_area_um2,15043.1
 mammoth_dfe_1250,excepted_endpoints,1740
 mammoth_dfe_1250,exceptions,8
-mammoth_dfe_1250,hold_slack_ns,0.009083
+mammoth_dfe_1250,hold_slack_ns,0.009292
 mammoth_dfe_1250,max_delays_ns,0.8
 mammoth_dfe_1250,period_ns,0.8
-mammoth_dfe_1250,power_mw,59.0737
-mammoth_dfe_1250,setup_slack_ns,0.047675
+mammoth_dfe_1250,power_mw,58.8134
+mammoth_dfe_1250,setup_slack_ns,0.032408
 mammoth_dfe_1250,synth_cells,27629
-mammoth_dfe_1250,timed_endpoints,30252
-mammoth_dfe_1250,wire_length_um,195136
+mammoth_dfe_1250,timed_endpoints,30268
+mammoth_dfe_1250,wire_length_um,193276
