@@ -7,7 +7,10 @@ severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named by their ``+test=`` value, and layout runs by their
 number in ``runs/``. Every testbench run and check named in the first four
 reviews passed in the release run of release 1.1, run 19 on commit
-``515df6e``, for both speed grades.
+``515df6e``, for both speed grades. The testbench runs and the sign-off, scan
+shift, four-state, clock report and hand-off checks passed again in the
+release run of release 1.2, run 21 on commit ``f09c6d4``, and the checks
+named in the fifth review ran in runs 20 and 21.
 
 First review
 ------------

@@ -9,8 +9,8 @@ eight scan chains. The ports and registers themselves are specified in
 ``interface.rst``.
 
 The block comes in two speed grades, with ``core_clk`` at 1.125 GHz and at
-1.25 GHz. Every figure here comes from the layouts of release 1.1, run 19
-(commit ``515df6e``, tag ``v1.1``), and where the grades differ the
+1.25 GHz. Every figure here comes from the layouts of release 1.2, run 21
+(commit ``f09c6d4``, tag ``v1.2``), and where the grades differ the
 1.125 GHz figure comes first. The pin, strap and keep-out tables are generated
 by ``scripts/pin_table.py`` from the final DEF of the 1.125 GHz grade, and the
 1.25 GHz grade gives the same tables. You can write them again with::
@@ -117,11 +117,11 @@ M7             0.544             10.8              straps and supply pins
 IR drop
 ~~~~~~~
 
-The static IR drop of the block in run 19 is 0.75% (5.27 mV) on VDD and
-0.81% (5.65 mV) on VSS at 1.125 GHz, and 0.84% (5.91 mV) and 0.76% (5.35 mV)
+The static IR drop of the block in run 21 is 0.86% (6.04 mV) on VDD and
+0.86% (6.04 mV) on VSS at 1.125 GHz, and 0.90% (6.30 mV) and 0.82% (5.72 mV)
 at 1.25 GHz, at the typical supply of 0.7 V. The limit for the whole path from
-the supply to a cell is 3% (21 mV), so 2.16% (15.1 mV) on VDD and 2.19%
-(15.3 mV) on VSS are left for the levels above the block in either grade,
+the supply to a cell is 3% (21 mV), so 2.10% (14.7 mV) on VDD and 2.14%
+(15.0 mV) on VSS are left for the levels above the block in either grade,
 measured at the M7 straps.
 
 The analysis ran at TT in functional mode, on the power of the sign-off
@@ -130,8 +130,8 @@ block's supply pins. You feed every strap, the short ones over the keep-out
 included, or the drop inside the block will exceed this figure. The power of
 each register-file macro is its model's clock-pin power with 1.5 mW added for
 its array, about 7.5 mW for a macro that is clocked every cycle.
-The block drew 55.6 mW at 1.125 GHz and 59.1 mW at 1.25 GHz on the workload
-(run 19), about 79 mA and 84 mA at 0.7 V. Both
+The block drew 55.4 mW at 1.125 GHz and 58.8 mW at 1.25 GHz on the workload
+(run 21), about 79 mA and 84 mA at 0.7 V. Both
 the power and the IR drop rest on the macros' typical-only model, so they are
 estimates.
 
@@ -158,10 +158,11 @@ constraints bound each crossing to one ``core_clk`` period and drop its hold
 check. If you time the block flat at the chip level, keep these bounds and do
 not declare the clocks as asynchronous groups, which would remove them.
 
-The ``core_clk`` tree inside the block has an insertion delay of 228.0 ps
-(1.125 GHz) and 224.1 ps (1.25 GHz) to its latest register at SS, and a skew
-of 23.0 and 22.1 ps at SS and 14.7 and 16.5 ps at FF (run 19). The registers on
-port paths lie within 9.4 and 6.2 ps of the mean arrival (run 19). The port budgets below count from that mean arrival, so you balance
+The ``core_clk`` tree inside the block has an insertion delay of 226.3 ps
+(1.125 GHz) and 223.6 ps (1.25 GHz) to its latest register at SS, and a skew
+of 21.3 and 21.0 ps at SS and 16.9 and 15.1 ps at FF (run 21). The registers on
+port paths lie within 7.5 and 6.9 ps of the mean arrival (run 21). The port
+budgets below count from that mean arrival, so you balance
 the chip clock at the other end of a bus against the block's insertion delay,
 which the block's Liberty views carry.
 
@@ -245,8 +246,10 @@ The ``dec_`` bus is the tight one. The outer deinterleaver has 445 ps from the
 ``dec_`` output pins to its registers, and must present ``dec_ready`` within
 445 ps of the clock edge, in both grades, so you place it against the east
 edge and balance its clock with the block's. At 1.25 GHz the block keeps
-355 ps of the period for itself, and ``dec_ready`` into the output stage's
-space count is its worst setup path at SS (+47.7 ps in run 19).
+355 ps of the period for itself. ``dec_ready`` into the output stage's
+space count was its worst setup path at SS in release 1.1 (+47.7 ps, run 19).
+In run 21 the worst is a feedforward lane sum into the first adder-tree stage
+(+32.4 ps).
 
 The reset pins have no clock. Inside the block each reaches its synchronizer
 within one ``core_clk`` period. ``test_mode`` is held at 0 in functional mode
@@ -257,19 +260,20 @@ Every input, the clocks included, is timed with the drive of a
 that switches has its own buffer inside the block. If your driver is weaker or
 your load is larger, time the ports again with the block's Liberty views.
 
-Run 19 met every budget with a setup slack at SS of 39.9 ps (1.125 GHz) and
-47.7 ps (1.25 GHz) in functional mode and of 149.7 and 164.6 ps in shift, and
-a hold slack of 9.3 and 9.1 ps at FF and of 27.4 and 24.4 ps at SS.
+Run 21 met every budget with a setup slack at SS of 46.8 ps (1.125 GHz) and
+32.4 ps (1.25 GHz) in functional mode and of 168.3 and 141.9 ps in shift, and
+a hold slack of 9.5 and 9.3 ps at FF and of 19.6 and 23.5 ps at SS.
 
 Scan
 ----
 
-Every one of the 6,713 registers of run 19 is a scan flop (ASAP7 ``SDFH``),
+Every one of the 6,713 registers of run 21 is a scan flop (ASAP7 ``SDFH``),
 stitched after placement into eight chains by location. Chains never mix clock
 domains, so they have no lockup latches. The flops have only an inverting
 output, and timing repair put buffers and inverters between them, so a bit
 leaves some chains inverted. The lengths and polarities below were traced on
-the final netlist of each grade in run 19 with ``tests/scan/trace_chains.py``.
+the final netlist of each grade in run 21 with ``tests/scan/trace_chains.py``,
+which leaves the 68 spare flip-flops out.
 
 ===== ============ ===== ================= ================== ==============
 Chain Clock        Flops ``scan_in`` pin   ``scan_out`` pin   At ``scan_out``
@@ -293,7 +297,7 @@ functional mode you tie ``scan_en``, ``test_mode`` and ``scan_in`` to 0 and
 can leave ``scan_out`` open.
 
 A chain of 961 flops takes 9.6 us to load at 100 MHz. The scan shift
-simulation of run 19 shifted patterns through all eight chains of each
+simulation of run 21 shifted patterns through all eight chains of each
 grade's final netlist with the clocks in phase, and every bit arrived.
 
 Spare cells
