@@ -44,6 +44,7 @@ include tools/tools.mk
 include mk/verify.mk
 include mk/scan.mk
 include mk/handoff.mk
+include mk/a1.mk
 
 export FLOW_DIR THREADS DESIGN_DESCRIPTION GRADE
 export SDC_FILES := $(LAYOUT_SDC)
