@@ -48,3 +48,6 @@ tool-versions:
 	@poppy --version 2>&1 | head -1
 
 .PHONY: tool-versions
+
+# Patch logic of stepping A1 onto the spare cell types
+A1_PATCH_SYNTH = $(SYNTH_TOOL) tools/a1_patch_synth.tcl
