@@ -22,6 +22,13 @@ SPARE_MASTER = {
 OUTPUTS = {"Y", "QN"}
 PLACEMENT_ROUNDS = 20
 
+# A leaf with wire on M5 and above within 3 um of the tap counts as 10 um further away
+LEAF_UPPER_MARGIN = 3.0
+LEAF_UPPER_PENALTY = 10.0
+
+# A chain neighbour on the new flop's own leaf is taken within this distance
+SAME_LEAF_REACH = 20.0
+
 
 def unescape(name):
     return name.replace("\\", "")
@@ -215,11 +222,12 @@ def main():
 
     # Shorten the patch nets by moving a node to another free spare of its type, or by swapping
     # two nodes of one type, while the half perimeter of the nets falls
+    # A net weighs by its sinks, since a spare gate of size 1 drives a long net to several loads slowly
     def net_length(net):
         points = [position[name] for name in members[net]] + fixed.get(net, [])
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        return (max(xs) - min(xs) + max(ys) - min(ys)) * max(1, len(points) - 1)
 
     def node_cost(names):
         touched = set(net for name in names for net in nodes[name]["pins"].values())
@@ -259,12 +267,17 @@ def main():
     # Clock of each added flop: the nearest leaf net of the ungated core_clk tree, preferring one
     # whose wires near the flop run on M4 and below
     def leaf_reach(net, point):
-        best = None
+        low = high = None
         for layer, x, y in wires.get(net, []):
-            low = int(layer[1:]) <= 4
-            reach = distance((x, y), point) + (0.0 if low else 10.0)
-            best = reach if best is None else min(best, reach)
-        return best
+            reach = distance((x, y), point)
+            if int(layer[1:]) <= 4:
+                low = reach if low is None else min(low, reach)
+            else:
+                high = reach if high is None else min(high, reach)
+        if low is None:
+            return float("inf")
+        # A leaf whose upper wires pass near the tap would draw the branch onto held layers
+        return low + (LEAF_UPPER_PENALTY if high is not None and high < low + LEAF_UPPER_MARGIN else 0.0)
 
     # A leaf net that drives a clock gate's input is still ungated itself; nets behind gates are
     # named by the gate and never match the pattern
@@ -300,7 +313,10 @@ def main():
                 if "_sync" in inst or "_reset" in inst:
                     continue
                 candidates.append((distance(location(inst), point), inst, scan_net))
-            candidates.sort()
+            # Take the nearest flop on the same leaf where one is near, so that the scan path sees
+            # no skew between the leaves
+            candidates.sort(key=lambda candidate: (core_flops[candidate[1]] != clock or candidate[0] > SAME_LEAF_REACH,
+                                                   candidate[0], candidate[1]))
             _, successor, scan_net = candidates[0]
             pins["SI"] = scan_net
             pins["SE"] = iterm_net[(successor, "SE")]

@@ -7,6 +7,10 @@ import sys
 
 LOW_LAYERS = ("M2", "M3", "M4")
 
+# Taps stand on the 36 nm grid of the M2 and M3 tracks, 0.12 um clear of vias and wire ends
+TAP_GRID = (9, 36)
+TAP_CLEARANCE = 120
+
 
 def read_lef_pins(paths):
     """Signal pin rectangles on M1 of each cell, in microns."""
@@ -162,6 +166,29 @@ def joined_ends(element, boxes):
     return ends if "between" not in ends else {"first", "last"}
 
 
+def tap_points(element, target, vias):
+    """Points of a wire where a branch can land: on the crossing layer's tracks, clear of the
+    wire's ends and of the net's vias, nearest the target first."""
+    (ax, ay), (bx, by) = element[3][0], element[3][-1]
+    horizontal = ay == by
+    low, high = (min(ax, bx), max(ax, bx)) if horizontal else (min(ay, by), max(ay, by))
+    along = target[0] if horizontal else target[1]
+    grid_offset, grid_step = TAP_GRID
+    start = grid_offset + round((min(max(along, low), high) - grid_offset) / grid_step) * grid_step
+    points = []
+    for step in range(0, 60):
+        for value in {start + step * grid_step, start - step * grid_step}:
+            if value < low + TAP_CLEARANCE or value > high - TAP_CLEARANCE:
+                continue
+            point = (value, ay) if horizontal else (ax, value)
+            if any(abs(point[0] - via[0]) + abs(point[1] - via[1]) < TAP_CLEARANCE for via in vias):
+                continue
+            points.append(point)
+        if len(points) >= 2:
+            break
+    return points
+
+
 def nearest_on(points, target):
     """Nearest point to target on a wire's segments."""
     best = None
@@ -253,20 +280,27 @@ def main():
 
         # Join each added pin at the nearest point of the kept wiring on M2 to M4. A cut end is
         # taken first, since the wire there led to the pin that the new one replaces.
+        taps = {}
+        vias = [element[3][0] for element in kept if element[2].startswith("via")]
         for inst, pin in added:
             target = pin_centre(inst, pin)
             best = None
             for element in kept:
                 if element[1] not in LOW_LAYERS or element[2] != "wire":
                     continue
-                reach, point = nearest_on(element[3], target)
-                if best is None or reach < best[0]:
-                    best = (reach, element[1], point)
+                for point in tap_points(element, target, vias):
+                    reach = abs(point[0] - target[0]) + abs(point[1] - target[1])
+                    if best is None or reach < best[0]:
+                        best = (reach, element[1], point)
             if best is None:
                 raise SystemExit(f"route_prep: {name} keeps no wire on M2 to M4 for a tap")
             _, layer, point = best
+            taps.setdefault((layer, point), []).append(f"{inst}/{pin}")
+
+        # Pins that meet the wiring at one point share a tap
+        for (layer, point), pins in sorted(taps.items()):
             jobs.append((name, "branch", layer, f"{point[0]} {point[1]}", " ".join(f"{i}/{p}" for i, p in sorted(old_pins & new_pins)),
-                         f"{inst}/{pin}"))
+                         " ".join(pins)))
 
     # Write the patched DEF with the cut lines left out
     with open(args.patched) as source, open(args.cut, "w") as target:

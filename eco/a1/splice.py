@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF of the routing session")
     parser.add_argument("--jobs", required=True, help="table of the routed nets")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--replace", action="store_true", help="replace the nets' wires rather than add to them")
     args = parser.parse_args()
 
     jobs = set()
@@ -57,6 +58,10 @@ def main():
         if name not in routed:
             raise SystemExit(f"splice: {name} is missing from {args.routed}")
         added[name] = wiring(routed[name])
+        if args.replace and not added[name]:
+            # A net held in the routing session keeps its wires
+            del added[name]
+            continue
         if not added[name]:
             raise SystemExit(f"splice: the routing session left {name} without wires")
 
@@ -71,6 +76,8 @@ def main():
                 target.writelines(pending)
                 return
             lines = [line.rstrip("\n") for line in pending]
+            if args.replace:
+                lines = [line for line in lines if not re.search(r"(\+ ROUTED|^\s*NEW) M\d", line)] or lines[:1]
             lines[-1] = lines[-1].rstrip().rstrip(";").rstrip()
             lines = [line for line in lines if line.strip()]
             routed_already = any("+ ROUTED" in line for line in lines)
