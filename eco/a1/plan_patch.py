@@ -29,6 +29,9 @@ LEAF_UPPER_PENALTY = 10.0
 # A chain neighbour on the new flop's own leaf is taken within this distance
 SAME_LEAF_REACH = 20.0
 
+# A patch net longer than this, end to end, gets a spare buffer
+LONG_NET = 30.0
+
 
 def unescape(name):
     return name.replace("\\", "")
@@ -263,6 +266,42 @@ def main():
             break
     after = sum(net_length(net) for net in members)
     print(f"plan_patch: patch nets {before:.0f} um by half perimeter after the first choice, {after:.0f} um after moves")
+
+    # Drive each long patch net through the nearest free BUFx4, since a spare gate of size 1 would
+    # miss the slew limit on it
+    buffered = 0
+    for net in sorted(members):
+        drivers = [name for name in members[net] if any(pin in OUTPUTS and pin_net == net
+                                                         for pin, pin_net in nodes[name]["pins"].items())]
+        if len(drivers) != 1 or nodes[drivers[0]]["kind"] == "buf" or net in plan["leaves"]:
+            continue
+        driver = drivers[0]
+        points = [position[name] for name in members[net]] + fixed.get(net, [])
+        span = max(distance(a, b) for a in points for b in points)
+        if span <= LONG_NET or not free.get("buf"):
+            continue
+        row = min(free["buf"], key=lambda row: (distance(spare_point(row), position[driver]), row["cell"]))
+        free["buf"].remove(row)
+        buffer_name = f"buffer_{buffered}"
+        load_net = net + "_buffered"
+        for name in members[net]:
+            if name != driver:
+                nodes[name]["pins"] = {pin: (load_net if pin_net == net and pin not in OUTPUTS else pin_net)
+                                       for pin, pin_net in nodes[name]["pins"].items()}
+        nodes[buffer_name] = {"kind": "buf", "master": "BUFx4_ASAP7_75t_L", "pins": {"A": net, "Y": load_net}}
+        if net in plan["outputs"]:
+            # The register's data pin moves to the buffered net
+            net_names[load_net] = net_names[net]
+            net_names[net] = "a1_patch_" + identifier(net) + "_unbuffered"
+        else:
+            net_names[load_net] = net_names[net] + "_buffered"
+        fixed[load_net] = fixed.pop(net, [])
+        members[load_net] = [name for name in members[net] if name != driver] + [buffer_name]
+        members[net] = [driver, buffer_name]
+        position[buffer_name] = spare_point(row)
+        taken[buffer_name] = row
+        buffered += 1
+    print(f"plan_patch: {buffered} long patch nets driven through spare buffers")
 
     # Clock of each added flop: the nearest leaf net of the ungated core_clk tree, preferring one
     # whose wires near the flop run on M4 and below

@@ -261,9 +261,23 @@ def main():
         while changed_cut:
             changed_cut = False
             for element in wiring:
-                if element[0] not in cut or element[2] != "wire":
+                if element[0] not in cut:
                     continue
-                boxes = [extent(other)[1] for other in wiring if other[0] in contacts(element, wiring) and other[0] not in cut]
+                joined = [other for other in wiring if other[0] in contacts(element, wiring) and other[0] not in cut]
+                if element[2].startswith("via"):
+                    # A via that joins kept pieces on both of its layers passes the net on
+                    layers = via_layers(element[1], element[2])
+                    touched = set()
+                    for other in joined:
+                        touched |= layers & extent(other)[0]
+                    touched |= set(box[0] for box in kept_boxes if touches(box, element))
+                    if len(touched) > 1:
+                        cut.discard(element[0])
+                        changed_cut = True
+                    continue
+                if element[2] != "wire":
+                    continue
+                boxes = [extent(other)[1] for other in joined]
                 boxes += [box[1:] for box in kept_boxes if touches(box, element)]
                 if len(joined_ends(element, boxes)) > 1:
                     cut.discard(element[0])
