@@ -436,3 +436,134 @@ findings.
        insertion delay.
      - The rule as the specification (Spare cells) and the integration
        notes state it, by which a later metal-only change is timed
+
+Sixth review: stepping A1
+-------------------------
+
+The plan for stepping A1 was reviewed by two readers who had no part in it,
+working apart, from the requirements, the plan with its section on stepping
+A1, the released RTL, testbench, flow scripts and spare-cell checks, the
+routed layouts of release 1.2 and the sign-off's notes on its frozen and
+equivalence checks and on ECOs. Seven findings held. Findings 21, 22 and 26
+are serious, because each would have stopped A1 or let it change what it
+must keep without any check failing. Findings 23, 24, 25 and 27 are moderate.
+The plan is fixed. The readers found these parts sound: the last-value flop
+with the set winning over the clear, the core reset, the flush setting lost,
+the read path (``read_hold[6]`` and ``read_hold[8]`` exist, read 0 at A0 and
+belong to a listed crossing), an ungated leaf net (``clknet_leaf_125``) at
+the register port, the keep list of the frozen check, equivalence with the
+spare names kept, and the Vt and hold-buffer shares. The review ran no
+timing. Run 22 (``runs/22_stepping_a1.rst``) records the runs that cover
+these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The flow's ECO round removes fill, rips up every changed net and
+       routes it again up to M7, and the router moves neighbouring wires
+       too. The D net of ``read_hold[8]`` already has an M5 segment, and the
+       leaf clock nets next to the clusters reach M5 and M6. M5 to M7 would
+       change, and a frozen check that names no held layer would pass it.
+     - serious
+     - M5 to M7 and V4 to V6 are held and named in the frozen check. The
+       changed nets are routed on M2 to M4 while every other net is held.
+       A changed net keeps its unchanged upper-layer shapes and is cut only
+       where its ends move, and fill is left as it is. A new flop's clock
+       tap prefers a leaf net that runs on M4 and below there.
+     - The A1 sign-off's frozen check with M5 to M7 and V4 to V6 held,
+       which ``make signoff`` runs in each grade, and the table of changed
+       nets and masks in run 22
+   * - 22
+     - The flow's spare check fails on a spare whose output is connected or
+       whose input is off its cluster's ties, and the final stage runs it
+       before writing the DEF and the netlist. The floorplan check's spare
+       faults do the same, and the spare gates and tie nets are marked
+       do-not-touch. A1 would stop on spare faults and write no layout.
+     - serious
+     - The patch script writes a table of the spares that it used. The
+       checks hold those to their master, place, fixed state and the
+       patch's connections, and every other spare to tied inputs and an
+       open output. The spare report lists the used spares and leaves them
+       out of the reach. Only the rewired spares and tie nets lose
+       do-not-touch.
+     - ``make a1-check-floorplan``, the A1 spare check in the flow and
+       ``make a1-check-untimed``, each of which must fail on a used spare
+       left tied, an unused spare connected and a patch gate on a spare of
+       the wrong type (``a1_spare_faults`` cases)
+   * - 23
+     - No cluster stands north of the register port, which lies near the
+       top row. The four nearest clusters (c18 to c21) hold exactly the 8
+       flip-flops that the change needs, and their 8 NOR2 and 4 OAI22 go
+       to the set, keep and reset logic of the four channels before the
+       clear decode, the select and the bit-8 gate are mapped. The patch
+       spills into clusters 25 to 45 um away.
+     - moderate
+     - c18 to c21 are named as the first clusters. The mapped patch is
+       counted by type first, the overflow clusters are chosen by
+       distance, and the change is timed with those distances in both
+       grades.
+     - The table of used spares by cluster and type in run 22, and setup
+       at SS and hold at FF of the new paths in each grade (run 22)
+   * - 24
+     - ``locked`` is written only at reset, on a lock-metric update and on
+       a flush, in the RTL and in the model. A slip frames the channel
+       again and leaves ``locked`` set (channel 3 of the ``format_slip``
+       case ends locked with slip set). A model or testbench that took a
+       slip for a loss of lock would expect lost where the logic leaves
+       it 0.
+     - moderate
+     - Lost is set when ``locked`` falls, through the lock metric or a
+       flush. A slip is reported by STATUS.slip alone.
+     - ``formats`` run at A1, which reads lost 0 on the slipped channel,
+       and ``lock_loss`` run, which reads lost 1
+   * - 25
+     - When a request is abandoned, the core still carries out the STATUS
+       read and withholds only the acknowledge. A clear copied from slip
+       and bit 3 would clear lost on such a read, so a loss of lock would
+       vanish before software saw it.
+     - moderate
+     - Lost is cleared only by a read that the core acknowledges. Slip and
+       bit 3 keep their A0 behaviour. The interface states the window that
+       remains, a reset of the register fabric after the core's
+       acknowledge and before software takes the data.
+     - The register port unit testbench at A1 (``make a1-unit-tests``),
+       in which lost still reads 1 after a STATUS read abandoned under
+       ``cfg_rst_n``
+   * - 26
+     - The plan put a stepping define into the testbench of both steppings
+       and an A1 ``register_port`` beside the A0 RTL, although an ECO must
+       leave the frozen design's RTL and scripts as they are and bring any
+       RTL or test change as a patch applied to a copy. The testbench would
+       also fail every A1 run. It requires bits [31:5] of ``0x0001`` to be 0
+       (and compares the word whole twice), and it never compares STATUS bit
+       6, which the ``registers`` case clears by its own reads during
+       traffic.
+     - serious
+     - The A0 RTL, testbench and cases stay locked. Every A1 change of RTL
+       or test is a patch in ``eco/a1/`` that ``make a1-sources`` applies
+       to copies, which the A1 design descriptions name. The A1 testbench
+       reads ``0x0001`` as lanes and revision, compares bit 6 at the end
+       of every case, and keeps the ``registers`` case from clearing lost
+       near its end.
+     - The A1 function checks in CI (design, bench, coverage, mutants)
+       beside the A0 ones, which stay unchanged
+   * - 27
+     - The spare report counts every ``spare_`` cell as free, so at A1 it
+       would still give 68 free flip-flops and a reach of 15.3 um. Counted
+       over the free spares alone, the flip-flop reach near the register
+       port is about 31 um, over the report's bound of 16 um. Each added
+       flop has only an inverting output, so the chain that takes it
+       changes polarity at ``scan_out``.
+     - moderate
+     - The A1 spare report lists the used and the free spares and states
+       the reach of the free ones as its own figure. The chain table is
+       traced again on the A1 netlist.
+     - ``make a1-spare-report``, and the scan shift simulation through
+       the A1 chains
