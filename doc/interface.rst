@@ -74,14 +74,14 @@ acknowledge of a write. The channel number c is 0 to 3.
 Index               Access  Contents
 =================== ======= ===============================================================
 ``0x0000``          RO      identification, ``0x4D444645``
-``0x0001``          RO      [4:0] feedback lanes L
+``0x0001``          RO      [4:0] feedback lanes L, [11:8] revision (0 at A0, 1 at A1)
 ``0x0010 + 4c``     RW      CTRL: [0] freeze, [1] train enable, [2] decision-directed allowed,
                             [3] format (0 broadcast, 1 reference)
 ``0x0011 + 4c``     RW      STEP: [7:0] mu_ff, [15:8] mu_fb
 ``0x0012 + 4c``     RW      LOCK: [15:0] lock threshold, [31:16] unlock threshold
 ``0x0013 + 4c``     RO      STATUS: [0] framed, [1] locked, [2] adapting, [3] write
                             rejected (cleared by the read), [4] format in use, [5] slip
-                            (cleared by the read), [31:16] lock metric
+                            (cleared by the read), [6] lost (A1 only), [31:16] lock metric
 ``0x1000 + 128c+k`` RW      feedforward coefficient k of channel c, k = 0 to 95
 ``0x2000 + 512c+k`` RW      feedback coefficient k + 1 of channel c, k = 0 to 24 L - 1
 =================== ======= ===============================================================
@@ -154,6 +154,39 @@ marks. STATUS.slip stays set until STATUS is read, through a flush too, and a
 slip in the cycle of that read stays set for the next read. A flush (a
 reset) stops the output until the channel frames again.
 Lock loss and changes of the other CTRL fields never interrupt the output.
+
+Steppings
+~~~~~~~~~
+
+Release 1.2 is stepping A0 and release 1.3 is stepping A1, in both speed
+grades. A1 adds the revision field and STATUS.lost, and nothing else changes
+at the ports or in the registers. You tell the steppings apart by the
+revision in ``0x0001`` bits [11:8], which reads 0 at A0 and 1 at A1. At A0
+STATUS bit 6 is reserved and reads 0, so use STATUS.lost only when the
+revision is 1.
+
+STATUS.lost tells you that the channel's STATUS.locked has fallen from 1 to 0
+since your last STATUS read of that channel, even if the channel has locked
+again since. Lost is set when ``locked`` falls, either because the lock
+metric rose above the unlock threshold or because a flush unlocked the
+channel. A slip frames the channel again but leaves ``locked`` as it is, so
+it does not set lost, and STATUS.slip alone reports it.
+
+Lost is cleared by a STATUS read of the channel that the core acknowledges,
+and by the core reset (``core_rst_n``). A fall in the cycle of that read
+stays set for the next read. A STATUS read that the core carries out without
+acknowledging it leaves lost set. That happens when the access is abandoned
+because ``cfg_rst_n`` is asserted while it is in progress, or when you drop
+``reg_req`` under ``cfg_rst_n``. STATUS.slip and bit 3 keep their A0
+behaviour, and are cleared by every STATUS read that the core carries out,
+acknowledged or not.
+
+One window remains in which a loss of lock can go unseen. If the register
+fabric is reset after the core has acknowledged a STATUS read and before you
+take the data with ``reg_ack``, the reset clears nothing in the core, but the
+read value is lost. That read has already cleared lost, so a lost bit that it
+carried is never seen by your software. STATUS.locked still gives the present
+lock state after such a reset.
 
 Reset
 -----
