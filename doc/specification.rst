@@ -12,7 +12,7 @@ decisions that leave the block. The block is hardened flat as one level,
 The ports and registers are specified in ``interface.rst``. This document
 gives the signal format, the arithmetic that the reference model and the RTL
 share bit for bit, the units and their pipelines, the memories, the clocking,
-the floorplan and the spare cells.
+the floorplan, the spare cells and stepping A1.
 
 Signal format
 -------------
@@ -815,6 +815,133 @@ belongs to the scheduled group at -30 ps. Where the wire is long, the
 cluster's BUFx4 drives it. The flip-flop is then timed with that net's
 insertion delay. A metal-only change cannot resize the leaf's driver, so the
 added wire and pins must be within what that driver can take.
+
+Stepping A1
+-----------
+
+The layouts of release 1.2 are stepping A0 of each grade. Stepping A1,
+release 1.3, adds the revision field of ``0x0001`` and STATUS.lost
+(``interface.rst``, Steppings) and is made in metal alone on each grade's A0
+routed database. STATUS.locked gives only the present lock state, so a loss
+of lock that recovers between two reads cannot be seen at A0. STATUS.lost
+holds it until an acknowledged read reports it, and the revision tells
+software whether the bit exists. The base layers, the outline, the pins and
+every A0 target stay as they are, and A0 stays buildable and signed off.
+
+Logic
+~~~~~
+
+The change is in ``register_port`` alone, which already takes
+``status_locked[3:0]`` and holds the read data. Each channel has one flop
+for the last value of ``locked`` and one for ``lost``, each with a
+synchronous reset on ``core_rst`` like its neighbours. A fall of ``locked``
+sets ``lost``, a STATUS read of the channel that the core acknowledges
+clears it, and the set wins when both meet in one cycle. A four-way select by
+the channel puts ``lost`` into bit 6 of the STATUS read data, and the
+lane-count decode drives bit 8 of ``0x0001`` for the revision. Slip and
+bit 3 keep their A0 logic.
+
+The spare flip-flop has only an inverting output, and its reset is a gate in
+front of D. The set, keep and reset of one channel therefore take about two
+NOR2, one OAI22 and one INV, and the whole change about 8 flops and 30 to 40
+gates.
+
+Sources
+~~~~~~~
+
+The A0 RTL (``rtl/``, its file list and models), the testbench in ``tb/``
+and the cases in ``tests/cases/`` are locked, and the sign-off's lock check
+compares them with the locked copy. The scripts that build and check A0 also
+stay as they are, so that make rebuilds the A0 database byte for byte.
+
+Every A1 change of RTL or test is a patch in ``eco/a1/``. ``make
+a1-sources`` copies the RTL, the testbench, the model, the cases and the unit
+testbenches to ``build/a1/src/`` and applies the patches there.
+``eco/a1/rtl.patch`` changes ``register_port`` alone. The A1 testbench reads
+``0x0001`` as lanes and revision with every other bit 0, compares STATUS
+bit 6 at the end of every case, and keeps the ``registers`` case from
+clearing lost by its own reads near its end. The patched model gives
+STATUS.lost and the revision. Only the unit testbench of ``register_port``
+can place a fall of ``locked`` exactly in the cycle of a read.
+
+``make steppings`` writes ``design_a1.json`` and ``design_1250_a1.json``
+from each grade's A0 description. Each keeps its grade's clocks and settings
+and names the patched copies in place of the A0 files. The A1 sign-off
+configurations take them, so that the equivalence check and the function
+checks of A1 read the patched RTL, testbench and model.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The netlist patch is derived from the A1 RTL and mapped onto spare cells of
+the spare types only. Each gate of the patch takes the nearest free spare of
+its type, the new flops take spare flip-flops, and the inputs that a used
+spare no longer needs go back to its cluster's tie. No cell is added,
+removed, moved or resized, and no fill changes. The patch script writes a
+table of the spares that it used.
+
+The register port lies at about x 74 to 92 um and y 80 to 91 um, near the top
+row, with no cluster north of it. The clusters next to it are c19, c20 and
+c21 in its row, and c18, about 10 um south of the ``locked`` flops. Together
+they hold exactly 8 flip-flops, 8 each of INV, NAND2 and NOR2, and 4 each of
+the complex gates and BUFx4, and the change uses them up. The mapped patch is
+therefore counted by type first, the overflow clusters (c16, c17, c11 or c28,
+25 to 45 um away) are chosen by distance, and the change is timed with those
+distances. The positions are the same in both grades. Run 22
+(``runs/22_stepping_a1.rst``) gives the spares used in each cluster and the
+setup at SS and hold at FF of the new paths.
+
+The spare checks hold every used spare to its master, place and fixed state
+and to the patch's connections, and every other spare to tied inputs and an
+open output. Only the rewired spares and their tie nets lose the
+do-not-touch mark.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each new flop takes its clock from the nearest ungated leaf net of the
+``core_clk`` register tree that a tree buffer drives, and a leaf that runs on
+M4 and below at the tap is preferred. It joins a ``core_clk`` chain next to
+its nearest chain neighbour, with ``scan_en`` on its scan enable. An added
+flop has only an inverting output, so it flips the polarity of its chain at
+``scan_out``, and the chain table is traced again from the A1 netlist. Hold
+at FF on the new paths is met with spare buffers and inverters only.
+
+Masks
+~~~~~
+
+M5 to M7 and V4 to V6 are held. The flow's hold ECO round removes fill, rips
+up whole nets and routes them to M7, and the router moves neighbouring wires,
+so A1 does not use it. The changed nets are routed on M2 to M4 in a routing
+step that holds every other net as it is. A changed net keeps its unchanged
+shapes on the upper layers and is cut only at the ends that move, because
+some of these nets already run on M5 (the D net of ``read_hold[8]``, for
+example). The ``core_clk`` trunk on M6 and M7 is therefore untouched, and the
+A1 clock report compares the macro offsets and hold with those of A0. If a
+held mask cannot be kept, the run that shows it is recorded and the layer
+leaves the held list with its reason.
+
+Sign-off of A1
+~~~~~~~~~~~~~~
+
+Each grade's A1 is signed off as its own configuration,
+``mammoth_dfe_a1`` and ``mammoth_dfe_1250_a1``, with the grade's limits. The
+frozen table starts from the grade's A0 routed layout
+(``build/flow/final.def`` or ``build/flow_1250/final.def``). It keeps the
+ports, the base layers, the pins, the pin order and the outline, holds M5 to
+M7 and V4 to V6, and allows no exception. The configuration's own goals hold
+the cells added, removed, resized and moved at 0.
+
+``make signoff`` of a grade builds and signs off A0 and then its A1 change.
+The equivalence check compares the A1 layout with the synthesized A1 RTL,
+and the function checks run the testbench at A1. The clock report, the spare
+report and the hand-off views are made for A1 as for A0.
+
+``make a1-spare-report`` writes ``runs/spare_report_a1.rst`` and
+``runs/spare_report_1250_a1.rst``. They list the used and the free spares,
+and give the reach of the free spares as a figure of their own rather than
+holding A1 to the A0 bound of 16 um. Near the register port that reach grows
+(about 31 um for a flip-flop once the nearest are used).
 
 RTL freeze
 ----------
