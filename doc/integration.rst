@@ -39,6 +39,9 @@ SLVT instances                    7.6%                    19.9%
 Power on the workload, TT         55.6 mW                 59.1 mW
 (estimate)
 Hand-off views                    ``build/handoff/``      ``build/handoff_1250/``
+Hand-off views of stepping A1     ``build/handoff_a1/``   ``build/handoff_1250_a1/``
+Sign-off configuration            ``mammoth_dfe``         ``mammoth_dfe_1250``
+Sign-off configuration of A1      ``mammoth_dfe_a1``      ``mammoth_dfe_1250_a1``
 ================================= ======================= =======================
 
 Each grade has its own layout, so its cells, wires, chains and parasitics
@@ -296,6 +299,13 @@ needed, because a flop behind a closed gate misses shift clocks. In
 functional mode you tie ``scan_en``, ``test_mode`` and ``scan_in`` to 0 and
 can leave ``scan_out`` open.
 
+At stepping A1 each flop that the change adds lengthens a ``core_clk`` chain
+by one and flips that chain's polarity at ``scan_out``, because it has only
+an inverting output. The chains are traced again on each grade's A1 netlist,
+and run 22 (``runs/22_stepping_a1.rst``) and the A1 spare reports give their
+lengths and polarities. Take your expected ``scan_out`` values at A1 from
+there.
+
 A chain of 961 flops takes 9.6 us to load at 100 MHz. The scan shift
 simulation of run 21 shifted patterns through all eight chains of each
 grade's final netlist with the clocks in phase, and every bit arrived.
@@ -379,6 +389,37 @@ resized in metal.
 (``build/flow/final.odb`` and ``build/flow_1250/final.odb``) as the start of a
 metal-only change. The flow is deterministic with ``THREADS=8``, so the
 committed files build the same database again.
+
+Stepping A1
+-----------
+
+Release 1.3 is stepping A1 of both grades, and release 1.2 is stepping A0.
+A1 adds the revision field of ``0x0001`` and STATUS.lost, which
+``interface.rst`` (Steppings) specifies, and your software reads the revision
+to tell the steppings apart. Nothing else changes at the ports, and the
+timing budgets, resets and shift mode are those of A0.
+
+A1 is made in metal alone on each grade's A0 routed layout, by rewiring spare
+cells. At most M1 to M4 and the vias V0 to V3 change. M5 to M7, V4 to V6 and
+the base layers are those of A0, and so are the outline, the keep-out, the
+pins and their positions, and the supply straps. The A1 sign-off holds these
+against the A0 layout and fails on a change to any of them, or on a cell
+that is added, removed, moved or resized. Run 22 lists the nets and masks
+that changed in each grade.
+
+The A1 hand-off views have the same files as those of A0 and are written to
+``build/handoff_a1/`` and ``build/handoff_1250_a1/``. Take the views of your
+grade and stepping, because the rewired spares change the netlist, the
+parasitics and the timing of the register port.
+
+The spares that A1 used, by cluster and type, and those left for a later
+change are given in run 22 and in the A1 spare reports
+(``runs/spare_report_a1.rst`` and ``runs/spare_report_1250_a1.rst``), which
+also give the reach of the free spares. The added flops are clocked from an
+ungated leaf net of the ``core_clk`` register tree, and a used spare
+flip-flop no longer appears among the tied clock pins that static timing
+lists. The A1 clock report gives the clock arrival of the added flops. The
+new chain lengths and polarities are given with the chain table (Scan).
 
 Segment formats
 ---------------
