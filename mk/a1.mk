@@ -75,7 +75,7 @@ $(A1_FINAL_DEF): $(A1_FLOW_DIR)/stamps/layout
 	    > $(A1_PATCH)/derive.log 2>&1 || { tail -20 $(A1_PATCH)/derive.log; exit 1; }
 	@grep '^derive_patch: [0-9]* registers' $(A1_PATCH)/derive.log
 	@$(A1_PATCH_SYNTH) $(A1_PATCH) > $(A1_PATCH)/synth.log 2>&1 || { tail -20 $(A1_PATCH)/synth.log; exit 1; }
-	@python3 eco/a1/plan_patch.py --def $(A0_FINAL_DEF) --spares $(FLOW_DIR)/reports/spare_cells.tsv \
+	@python3 eco/a1/plan_patch.py --def $(A0_FINAL_DEF) --spares $(FLOW_DIR)/reports/spare_cells.tsv $(addprefix --lef ,$(CELL_LEFS)) \
 	    --plan $(A1_PATCH)/plan.json --netlist $(A1_PATCH)/a1_patch_mapped.v --edits $(A1_PATCH)/edits.tsv \
 	    --used $(A1_FLOW_DIR)/reports/used_spares.tsv --grade "$(if $(GRADE_SUFFIX),1.25 GHz,1.125 GHz)" \
 	    > $(A1_PATCH)/plan.log 2>&1 || { tail -20 $(A1_PATCH)/plan.log; exit 1; }

@@ -7,6 +7,8 @@ import math
 import re
 import sys
 
+import route_prep
+
 # Spare types by the master that the patch synthesis maps to
 SPARE_MASTER = {
     "INVx1_ASAP7_75t_L": "inv",
@@ -113,6 +115,7 @@ def main():
     parser.add_argument("--edits", required=True, help="connection edits to write")
     parser.add_argument("--used", required=True, help="table of used spares to write")
     parser.add_argument("--grade", required=True, help="grade named in the table's title")
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF files")
     args = parser.parse_args()
 
     components, nets, iterm_net, wires = read_def(args.def_path, r"clknet_leaf_\d+_core_clk")
@@ -329,6 +332,20 @@ def main():
         for inst, pin in nets[net]:
             if pin == "CLK" and components[inst][0].startswith("SDFH"):
                 core_flops[inst] = net
+    macros = route_prep.read_lef_pins(args.lef)
+    wired_components, wired_nets, _ = route_prep.read_def(args.def_path)
+
+    def pin_boxes(inst, pin):
+        inst = inst.replace("[", "\\[").replace("]", "\\]")
+        master, x, y, orient = wired_components[inst]
+        return [route_prep.transform(rect, macros[master]["size"], x, y, orient) for rect in macros[master]["pins"][pin]]
+
+    def scan_input_cuts(successor, scan_net):
+        net = wired_nets[scan_net.replace("[", "\\[").replace("]", "\\]")]
+        removed = pin_boxes(successor, "SI")
+        kept = [pin_boxes(inst.replace("\\", ""), pin) for inst, pin in net["pins"] if (inst.replace("\\", ""), pin) != (successor, "SI")]
+        return route_prep.plan_cut(route_prep.elements(net), removed, kept) is not None
+
     edits = []
     used_rows = []
     for name, node in nodes.items():
@@ -356,7 +373,13 @@ def main():
             # no skew between the leaves
             candidates.sort(key=lambda candidate: (core_flops[candidate[1]] != clock or candidate[0] > SAME_LEAF_REACH,
                                                    candidate[0], candidate[1]))
-            _, successor, scan_net = candidates[0]
+            # Pass over a neighbour whose scan input the net's wire runs across, since that wire
+            # cannot be cut from it
+            for _, successor, scan_net in candidates:
+                if scan_input_cuts(successor, scan_net):
+                    break
+            else:
+                raise SystemExit(f"plan_patch: no chain neighbour can take {name}")
             pins["SI"] = scan_net
             pins["SE"] = iterm_net[(successor, "SE")]
             edits.append(("connect", successor, "SI", pins["QN"]))

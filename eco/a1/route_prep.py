@@ -189,6 +189,72 @@ def tap_points(element, target, vias):
     return points
 
 
+def connected(wiring, cut, pin_boxes):
+    """Whether the wires left after a cut still join every kept pin."""
+    kept = [element for element in wiring if element[0] not in cut]
+    if len(pin_boxes) < 2:
+        return True
+    nodes = {("pin", index): boxes for index, boxes in enumerate(pin_boxes)}
+    edges = {key: set() for key in list(nodes) + [("wire", element[0]) for element in kept]}
+    for element in kept:
+        key = ("wire", element[0])
+        for other in contacts(element, kept):
+            edges[key].add(("wire", other))
+        for index, boxes in enumerate(pin_boxes):
+            if any(touches(box, element) for box in boxes):
+                edges[key].add(("pin", index))
+                edges[("pin", index)].add(key)
+    # Pins of one instance pin count as one
+    seen = {("pin", 0)}
+    stack = [("pin", 0)]
+    while stack:
+        node = stack.pop()
+        for other in edges[node]:
+            if other not in seen:
+                seen.add(other)
+                stack.append(other)
+    return all(("pin", index) in seen for index in range(len(pin_boxes)))
+
+
+def plan_cut(wiring, removed_boxes, kept_pin_boxes):
+    """The wire elements to cut so that no removed pin touches the net, or None where a cut would
+    open the net. A wire or via that also joins two kept pieces runs past the pin and stays."""
+    kept_boxes = [box for boxes in kept_pin_boxes for box in boxes]
+    cut = set()
+    for box in removed_boxes:
+        cut.update(element[0] for element in wiring if touches(box, element))
+    changed_cut = True
+    while changed_cut:
+        changed_cut = False
+        for element in wiring:
+            if element[0] not in cut:
+                continue
+            joined = [other for other in wiring if other[0] in contacts(element, wiring) and other[0] not in cut]
+            if element[2].startswith("via"):
+                layers = via_layers(element[1], element[2])
+                touched = set()
+                for other in joined:
+                    touched |= layers & extent(other)[0]
+                touched |= set(box[0] for box in kept_boxes if touches(box, element))
+                if len(touched) > 1:
+                    cut.discard(element[0])
+                    changed_cut = True
+                continue
+            if element[2] != "wire":
+                continue
+            boxes = [extent(other)[1] for other in joined]
+            boxes += [box[1:] for box in kept_boxes if touches(box, element)]
+            if len(joined_ends(element, boxes)) > 1:
+                cut.discard(element[0])
+                changed_cut = True
+    still = [box for box in removed_boxes for element in wiring if element[0] not in cut and touches(box, element)]
+    if removed_boxes and (not cut or still):
+        return None
+    if not connected(wiring, cut, kept_pin_boxes):
+        return None
+    return cut
+
+
 def nearest_on(points, target):
     """Nearest point to target on a wire's segments."""
     best = None
@@ -250,41 +316,11 @@ def main():
             continue
 
         # Cut the M1 wires and first vias that land on a pin that left the net
-        # A wire that also joins two kept pieces runs past the pin and stays; the pin then still
-        # touches the net, which is an error
-        cut = set()
         removed_boxes = [box for inst, pin in removed for box in pin_boxes(inst, pin)]
-        kept_boxes = [box for inst, pin in sorted(old_pins & new_pins) for box in pin_boxes(inst, pin)]
-        for box in removed_boxes:
-            cut.update(element[0] for element in wiring if touches(box, element))
-        changed_cut = True
-        while changed_cut:
-            changed_cut = False
-            for element in wiring:
-                if element[0] not in cut:
-                    continue
-                joined = [other for other in wiring if other[0] in contacts(element, wiring) and other[0] not in cut]
-                if element[2].startswith("via"):
-                    # A via that joins kept pieces on both of its layers passes the net on
-                    layers = via_layers(element[1], element[2])
-                    touched = set()
-                    for other in joined:
-                        touched |= layers & extent(other)[0]
-                    touched |= set(box[0] for box in kept_boxes if touches(box, element))
-                    if len(touched) > 1:
-                        cut.discard(element[0])
-                        changed_cut = True
-                    continue
-                if element[2] != "wire":
-                    continue
-                boxes = [extent(other)[1] for other in joined]
-                boxes += [box[1:] for box in kept_boxes if touches(box, element)]
-                if len(joined_ends(element, boxes)) > 1:
-                    cut.discard(element[0])
-                    changed_cut = True
-        still = [box for box in removed_boxes for element in wiring if element[0] not in cut and touches(box, element)]
-        if removed and (not cut or still):
-            raise SystemExit(f"route_prep: the wires of {name} cannot be cut from the pins that left it")
+        kept_pin_boxes = [pin_boxes(inst, pin) for inst, pin in sorted(old_pins & new_pins)]
+        cut = plan_cut(wiring, removed_boxes, kept_pin_boxes)
+        if removed and cut is None:
+            raise SystemExit(f"route_prep: the wires of {name} cannot be cut from the pins that left it without opening it")
         cut_lines[name] = cut
         kept = [element for element in wiring if element[0] not in cut]
         if any(int(element[1][1:]) >= 5 for element in kept):
