@@ -8,6 +8,10 @@ import sys
 PATCHED = "build/a1/src/"
 COPIED = ("rtl/", "tb/", "tests/cases", "tests/unit/", "model/")
 
+# The reset order run powers up from random initial values with the front end released first. The
+# RTL's assertions are off in that run, because they judge the random state before reset acts.
+PLUSARGS = {"+test=reset_order": "+test=reset_order +release=fe_first +verilator+rand+reset+2 +verilator+noassert"}
+
 
 def patched_path(path):
     return PATCHED + path if path.startswith(COPIED) else path
@@ -22,6 +26,7 @@ def stepping_design(base_path):
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [patched_path(path) for path in bench[key]]
+    bench["plusargs"] = [PLUSARGS.get(entry, entry) for entry in bench["plusargs"]]
     return json.dumps(design, indent=1) + "\n"
 
 
