@@ -176,9 +176,59 @@ def cluster_of(name):
     return match.group(0) if match else None
 
 
-def spare_faults(design, planned, placed, directions):
-    """Return what keeps the placed spare cells from being as the floorplan placed and tied them."""
+# DEF names of the database's orientations, which the tables use
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
+USED_HEADER = ["instance", "master", "cluster", "x_um", "y_um", "orient", "function", "connections"]
+
+
+def read_used(path):
+    """Return the rows of a table of used spares by instance, each with its connections as {pin: net}."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if len(lines) < 2 or not lines[0].startswith("#") or lines[1].split("\t") != USED_HEADER:
+        raise ValueError(f"{path} does not start with a comment line and the header {' '.join(USED_HEADER)}")
+    used = {}
+    for number, line in enumerate(lines[2:], start=3):
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER) or any(not field for field in fields):
+            raise ValueError(f"{path} line {number} has not the {len(USED_HEADER)} fields of the header")
+        row = dict(zip(USED_HEADER, fields))
+        pairs = [word.partition("=") for word in row["connections"].split()]
+        if any(not pin or not net for pin, _, net in pairs):
+            raise ValueError(f"{path} line {number}: connections are not PIN=NET words")
+        row["connections"] = {pin: net for pin, _, net in pairs}
+        if len(row["connections"]) != len(pairs) or row["instance"] in used:
+            raise ValueError(f"{path} line {number} repeats a pin or an instance")
+        used[row["instance"]] = row
+    if not used:
+        raise ValueError(f"{path} names no used spare")
+    return used
+
+
+def used_faults(used, planned, placed):
+    """Return where the table of used spares disagrees with the floorplan and the placed masters."""
     faults = []
+    for name, row in sorted(used.items()):
+        if name not in planned:
+            faults.append(f"{name} of the used table is no spare of the floorplan")
+            continue
+        master, x, y, orient, status = planned[name]
+        if row["master"] != master or placed.get(name, (master,))[0] != master:
+            faults.append(f"{name} is {placed.get(name, (master,))[0]}, but the used table puts "
+                          f"{row['master']} ({row['function']}) on it")
+        if row["cluster"] != cluster_of(name):
+            faults.append(f"{name} lies in {cluster_of(name)}, not {row['cluster']} as the used table says")
+        if (round(float(row["x_um"]), 3), round(float(row["y_um"]), 3), DEF_ORIENT.get(row["orient"])) != \
+                (round(x, 3), round(y, 3), orient):
+            faults.append(f"{name} stands at {row['x_um']} {row['y_um']} {row['orient']} in the used table, "
+                          f"not at {x:.3f} {y:.3f} {orient}")
+    return faults
+
+
+def spare_faults(design, planned, placed, directions, used=None):
+    """Return what keeps the placed spare cells from being as the floorplan placed and tied them, the used
+    ones wired as their table says."""
+    faults = []
+    used = used or {}
     if not planned and not placed:
         return ["no spare cells"]
 
@@ -207,12 +257,30 @@ def spare_faults(design, planned, placed, directions):
             if master.startswith(("TIELO", "TIEHI")) and directions.get(master, {}).get(pin) == "OUTPUT":
                 tie_cells.setdefault(net, []).append(inst)
     ties = {net: cluster_of(cells[0]) for net, cells in tie_cells.items()}
+    tie_names = {net.replace("\\", ""): cluster for net, cluster in ties.items()}
+    faults += used_faults(used, planned, placed)
     faults += [f"{net} is driven by {' and '.join(cells)}" for net, cells in sorted(tie_cells.items()) if len(cells) > 1]
 
-    # Hold every input to a tie of its own cluster and every other output open
+    # Hold every input to a tie of its own cluster and every other output open, and each used spare to
+    # its table. Net names are compared without the DEF's escapes.
     for name, (master, *place) in sorted(placed.items()):
         if master not in directions:
             faults.append(f"{name} has a master {master} that the LEF lacks")
+            continue
+        if name in used:
+            wanted = used[name]["connections"]
+            for pin in sorted(wanted.keys() - directions[master].keys()):
+                faults.append(f"{name} has no pin {pin} for the used table")
+            for pin, direction in sorted(directions[master].items()):
+                nets = [net.replace("\\", "") for net in nets_of.get((name, pin), [])]
+                if pin not in wanted:
+                    faults.append(f"{name} {pin} is missing from the used table")
+                elif nets != [wanted[pin]]:
+                    faults.append(f"{name} {pin} is on {' and '.join(nets) or 'no net'}, not {wanted[pin]} as the used table says")
+                elif direction == "INPUT" and wanted[pin] in tie_names and tie_names[wanted[pin]] != cluster_of(name):
+                    faults.append(f"{name} {pin} is on {wanted[pin]}, not a tie of {cluster_of(name)}")
+                elif direction != "INPUT" and wanted[pin] in tie_names:
+                    faults.append(f"{name} {pin} drives the tie net {wanted[pin]}")
             continue
         tie = master.startswith(("TIELO", "TIEHI"))
         for pin, direction in sorted(directions[master].items()):
@@ -257,6 +325,9 @@ def main():
     parser.add_argument("placed_def", help="placed DEF of mammoth_dfe")
     parser.add_argument("--floorplan",
                         help="floorplan DEF that placed the spare cells, by default floorplan.def beside the placed DEF")
+    parser.add_argument("--used", help="table of the spares that a stepping uses, which are held to its connections")
+    parser.add_argument("--reference",
+                        help="DEF of the stepping before, whose cells the layout must keep, with the utilization it had")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading the settings and {args.placed_def}")
@@ -265,6 +336,17 @@ def main():
     sizes, directions = read_lef(value("lef_dir"))
     design = read_def(args.placed_def)
     report = Report()
+    used = {}
+    if args.used:
+        print(f"check_floorplan: reading the used spares in {args.used}")
+        try:
+            used = read_used(args.used)
+        except (OSError, ValueError) as error:
+            report.check("used table", False, str(error))
+    reference = None
+    if args.reference:
+        print(f"check_floorplan: reading the cells of {args.reference}")
+        reference = read_def(args.reference)
 
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
@@ -329,7 +411,12 @@ def main():
     report.figure("function cells", f"{len(function_cells)} cells of {function_area:.1f} um2, "
                   f"{100 * slvt / max(1, len(function_cells)):.1f}% of them SLVT, "
                   f"hold buffers {100 * hold / max(1.0, function_area):.1f}% of their area")
-    report.figure("spare cells", f"{len(spare_cells)} cells of {spare_area:.1f} um2")
+    if used:
+        used_area = sum(area(master) for name, master in spare_cells.items() if name in used)
+        report.figure("spare cells", f"{len(spare_cells)} cells of {spare_area:.1f} um2, {len(used)} of them "
+                      f"used ({used_area:.1f} um2), apart from the function's cells")
+    else:
+        report.figure("spare cells", f"{len(spare_cells)} cells of {spare_area:.1f} um2")
 
     # Utilization of the core less the keep-out, by the function's cells, taps and macros, with the spares apart
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -339,9 +426,31 @@ def main():
     utilization = 100 * (function_area + tap_area + macro_area) / core_area
     spare_share = 100 * spare_area / core_area
     target = 100 * float(value("planned_utilization"))
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_POINTS,
-                 f"{utilization:.1f}% of the core less the keep-out for the function's cells, taps and macros, "
-                 f"target {target:.0f}%, with {spare_share:.1f}% of spare cells {utilization + spare_share:.1f}% in all")
+    if reference is None:
+        report.check("utilization", abs(utilization - target) <= UTILIZATION_POINTS,
+                     f"{utilization:.1f}% of the core less the keep-out for the function's cells, taps and macros, "
+                     f"target {target:.0f}%, with {spare_share:.1f}% of spare cells {utilization + spare_share:.1f}% in all")
+
+    # Against the stepping before: the same cells, so the same utilization, and spares used in place
+    else:
+        before = {name: place for name, place in reference["components"].items()}
+        changed = [name for name in sorted(before.keys() & design["components"].keys())
+                   if before[name] != design["components"][name]]
+        added = sorted(design["components"].keys() - before.keys())
+        removed = sorted(before.keys() - design["components"].keys())
+        examples = [f"{name} changed" for name in changed[:3]] + [f"{name} added" for name in added[:3]] + \
+            [f"{name} removed" for name in removed[:3]]
+        report.check("cells kept", not (changed or added or removed),
+                     f"{len(design['components'])} cells with the masters and places of {pathlib.Path(args.reference).name}"
+                     if not examples else f"{len(changed)} changed, {len(added)} added and {len(removed)} removed against "
+                     f"{pathlib.Path(args.reference).name}, such as {', '.join(examples[:4])}")
+        old_area = sum(area(master) for name, (master, *place) in before.items()
+                       if not name.startswith("spare_") and master not in macro_names and master != value("tap_cell")
+                       and not master.startswith(("FILLER", "DECAP")))
+        old_utilization = 100 * (old_area + tap_area + macro_area) / core_area
+        report.check("utilization", abs(utilization - old_utilization) < 0.05,
+                     f"{utilization:.1f}% of the core less the keep-out for the function's cells, taps and macros, "
+                     f"{old_utilization:.1f}% before, with {spare_share:.1f}% of spare cells {utilization + spare_share:.1f}% in all")
 
     # Macros: orientation, south row flush with the core, inner columns against the keep-out
     allowed = {"R0": "N", "MY": "FN", "R180": "S", "MX": "FS"}
@@ -410,12 +519,15 @@ def main():
         planned = {name: place for name, place in read_def(floorplan_def)["components"].items()
                    if name.startswith("spare_")}
         placed = {name: place for name, place in design["components"].items() if name.startswith("spare_")}
-        faults = spare_faults(design, planned, placed, directions)
+        faults = spare_faults(design, planned, placed, directions, used)
         clusters = {cluster_of(name) for name in placed}
         summary = f"{len(clusters)} clusters, {len(placed)} cells, {spare_area:.1f} um2"
         more = f", and {len(faults) - 6} more faults" if len(faults) > 6 else ""
+        state = "inputs tied and outputs open"
+        if used:
+            state = f"{len(used)} wired as the used table says, the other {len(placed) - len(used)} with " + state
         report.check("spare cells", not faults,
-                     f"{summary}, fixed as in {floorplan_def.name}, inputs tied and outputs open" if not faults
+                     f"{summary}, fixed as in {floorplan_def.name}, {state}" if not faults
                      else f"{summary}, " + "; ".join(faults[:6]) + more)
 
     # Routing layers

@@ -2,25 +2,46 @@
 # Floorplan check on faulty copies
 set -euo pipefail
 
-if [[ $# -ne 2 ]]; then
-    echo "usage: check_floorplan_faults.sh PLACED_DEF OUTPUT_DIR" >&2
+usage="usage: check_floorplan_faults.sh PLACED_DEF OUTPUT_DIR [--used TABLE --floorplan DEF --reference DEF]"
+if [[ $# -lt 2 ]]; then
+    echo "$usage" >&2
     exit 2
 fi
 placed=$1
 output=$2
+shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 floorplan=$(dirname "$placed")/floorplan.def
+used=
+reference=()
+while [[ $# -gt 0 ]]; do
+    case $1 in
+        --used) used=$2 ;;
+        --floorplan) floorplan=$2 ;;
+        --reference) reference=(--reference "$2") ;;
+        *) echo "$usage" >&2; exit 2 ;;
+    esac
+    shift 2 || { echo "$usage" >&2; exit 2; }
+done
+stepping=("${reference[@]}")
+if [[ -n $used ]]; then
+    stepping+=(--used "$used")
+fi
 mkdir -p "$output"
 
 # Check the design as placed
 echo "check_floorplan_faults: checking $placed"
-if ! python3 "$root/scripts/check_floorplan.py" "$placed" | tee "$output/placed.log"; then
+if ! python3 "$root/scripts/check_floorplan.py" --floorplan "$floorplan" "${stepping[@]}" "$placed" | tee "$output/placed.log"; then
     echo "check_floorplan_faults: $placed fails the check"
     exit 1
 fi
 
-# Check one faulty copy for each case, which must fail the checks that the case expects
+# Check one faulty copy for each case, which must fail the checks that the case expects. A stepping's
+# layout also takes the cases of its used spares, which write a faulty copy of the used table too.
 cases=("$root/tests/cases/floorplan_faults.txt" "$root"/tests/cases/spare_faults/*.txt)
+if [[ -n $used ]]; then
+    cases+=("$root"/tests/cases/a1_spare_faults/*.txt)
+fi
 missed=0
 for case in "${cases[@]}"; do
     name=$(basename "$case" .txt)
@@ -32,8 +53,14 @@ for case in "${cases[@]}"; do
     fi
     checks=$(printf '%s, ' "${expected[@]}")
     echo "check_floorplan_faults: $name must fail ${checks%, }"
-    python3 "$root/scripts/faulty_def.py" "$placed" "$case" "$faulty" > "$output/$name.faulty.log"
-    if python3 "$root/scripts/check_floorplan.py" --floorplan "$floorplan" "$faulty" > "$output/$name.log"; then
+    faulty_args=("$placed" "$case" "$faulty")
+    check_args=("${reference[@]}")
+    if [[ -n $used ]]; then
+        faulty_args+=("$used" "$output/$name.used.tsv")
+        check_args+=(--used "$output/$name.used.tsv")
+    fi
+    python3 "$root/scripts/faulty_def.py" "${faulty_args[@]}" > "$output/$name.faulty.log"
+    if python3 "$root/scripts/check_floorplan.py" --floorplan "$floorplan" "${check_args[@]}" "$faulty" > "$output/$name.log"; then
         echo "check_floorplan_faults: $name passed, but it must fail"
         missed=$((missed + 1))
         continue
