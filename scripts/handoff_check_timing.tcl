@@ -115,6 +115,46 @@ if {[llength $loaded]} {
 }
 puts "handoff-check: ${top}_SS.spef, _TT.spef and _FF.spef, [expr {$unannotated - [llength $loaded]}] drivers of unloaded nets without parasitics"
 
+# At a stepping, accept only the tied clocks of the spare flip-flops that its table leaves free. A fault
+# named by HANDOFF_FAULT is then put into the netlist read: the clock of a used spare flip-flop tied low,
+# or a free one clocked from a used one's clock net.
+set stepping [info exists ::env(HANDOFF_USED_SPARES)]
+if {$stepping} {
+    source flow/a1_checks.tcl
+    set used [read_used_spares $::env(HANDOFF_USED_SPARES)]
+    set block [ord::get_db_block]
+    set used_flop ""
+    dict for {name row} $used {
+        if {$used_flop eq "" && [string match SDF* [dict get $row master]]} {
+            set used_flop $name
+        }
+    }
+    set fault_name [expr {[info exists ::env(HANDOFF_FAULT)] ? $::env(HANDOFF_FAULT) : ""}]
+    if {$fault_name ne "" && $used_flop eq ""} {
+        error "handoff-check: the used table names no spare flip-flop for $fault_name"
+    }
+    if {$fault_name eq "used_clock_tied"} {
+        set clock_pin [[$block findInst $used_flop] findITerm CLK]
+        set tie [$block findNet [regsub {^(spare_c\d+).*$} $used_flop {\1}]_low]
+        $clock_pin disconnect
+        $clock_pin connect $tie
+        puts "handoff-check: fault put in, $used_flop/CLK on [$tie getName]"
+    } elseif {$fault_name eq "free_clocked"} {
+        set free_flops [lsort [lmap inst [$block getInsts] {
+            set name [$inst getName]
+            expr {[string match spare_* $name] && [string match SDF* [[$inst getMaster] getName]] &&
+                  ![dict exists $used $name] ? $name : [continue]}
+        }]]
+        set clock_net [[[$block findInst $used_flop] findITerm CLK] getNet]
+        set clock_pin [[$block findInst [lindex $free_flops 0]] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $clock_net
+        puts "handoff-check: fault put in, [lindex $free_flops 0]/CLK on [$clock_net getName]"
+    } elseif {$fault_name ne ""} {
+        error "handoff-check: no fault $fault_name"
+    }
+}
+
 # Read the constraints and check that they time every endpoint, port and register
 read_sdc $handoff_dir/$sdc_name
 with_output_to_variable report { check_setup -verbose }
@@ -126,7 +166,8 @@ foreach line [split $report "\n"] {
     if {[regexp {^Warning: (.*?)\.?$} $line -> kind]} continue
     set name [string trim $line]
     if {$name eq ""} continue
-    if {[string match "*unclocked register*" $kind] && [tied_spare_clock $name]} {
+    if {[string match "*unclocked register*" $kind] &&
+        ($stepping ? [tied_free_spare_clock $name $used] : [tied_spare_clock $name])} {
         incr spare_count
         continue
     }
@@ -145,7 +186,15 @@ dict for {kind names} $open_items {
     fault "$kind, such as [join [lrange $names 0 4] {, }]"
 }
 set clocks [lmap clock [all_clocks] { get_name $clock }]
-puts "handoff-check: $sdc_name, clocks [join $clocks {, }], $bounded_count asynchronous inputs and endpoints bounded by a path delay, $spare_count spare flip-flop clock pins held by a tie"
+if {$stepping} {
+    set free [free_spare_flops $used]
+    if {$spare_count != $free} {
+        fault "$spare_count spare flip-flop clock pins held by a tie, but $free spare flip-flops are free"
+    }
+    puts "handoff-check: $sdc_name, clocks [join $clocks {, }], $bounded_count asynchronous inputs and endpoints bounded by a path delay, $spare_count free spare flip-flop clock pins held by a tie"
+} else {
+    puts "handoff-check: $sdc_name, clocks [join $clocks {, }], $bounded_count asynchronous inputs and endpoints bounded by a path delay, $spare_count spare flip-flop clock pins held by a tie"
+}
 
 # Report the slack of each corner, which must not be negative
 foreach corner $corners {
