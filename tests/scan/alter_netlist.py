@@ -44,8 +44,15 @@ def add_before_end(text, lines):
     return text[:position] + "".join(f" {line}\n" for line in lines) + text[position:]
 
 
-def flop(chains, word):
+def flop(chains, word, record=None):
+    """Return a flop by CHAIN:POSITION, or used:INDEX for a used spare flop of the tracer's list, with its
+    chain's flops and its position"""
     chain, _, position = word.partition(":")
+    if chain == "used":
+        used = sorted((record or {}).get("used_flops", {}).items())
+        if not used:
+            sys.exit("alter_netlist: the tracer found no used spare flops in the netlist")
+        _, (chain, position) = used[int(position) % len(used)]
     members = chains[int(chain)]["flops"]
     return members[int(position) % len(members)], members, int(position) % len(members)
 
@@ -88,6 +95,8 @@ def main():
                              "list of spare flops")
     action.add_argument("--clock-spare", nargs=2, metavar=("INDEX", "CHAIN:POSITION"),
                         help="move the clock pin of a spare flop from its tie net to the clock net of a chain flop")
+    action.add_argument("--bypass", metavar="CHAIN:POSITION",
+                        help="take a flop off its chain: its successor takes its SI net, and its SI is tied low")
     parser.add_argument("--cell-flavour", default="L")
     parser.add_argument("--top", default="mammoth_dfe")
     args = parser.parse_args()
@@ -98,7 +107,7 @@ def main():
 
     # Open an SI pin
     if args.cut_si:
-        name, _, _ = flop(chains, args.cut_si)
+        name, _, _ = flop(chains, args.cut_si, record)
         text = set_pin(text, name, "SI", "")
         change = f"SI of {name} left open"
 
@@ -143,6 +152,16 @@ def main():
         tie = pin_net(text, name, "CLK")
         text = set_pin(text, name, "CLK", net)
         change = f"CLK of spare flop {name} moved from {tie} to {net}, the clock net of {clocked}"
+
+    # Take a flop off its chain, the link closed round it
+    elif args.bypass:
+        name, members, position = flop(chains, args.bypass, record)
+        if position + 1 >= len(members):
+            sys.exit(f"alter_netlist: {args.bypass} is the last flop of its chain")
+        successor = members[position + 1]
+        text = set_pin(text, successor, "SI", pin_net(text, name, "SI"))
+        text = set_pin(text, name, "SI", "1'b0")
+        change = f"{name} taken off its chain, {successor} on its SI net"
 
     # Put an inverter into one link
     elif args.invert_si:

@@ -31,6 +31,15 @@ cases=(
   "spare_renamed fail --unspare 21"
   "spare_clocked fail --clock-spare 46 0:100"
 )
+
+# With a stepping's used spares, a used spare flop taken off its chain and a chain cut at the SI of the
+# first used spare flop must fail too
+if [ -n "${SCAN_USED_SPARES:-}" ]; then
+  cases+=(
+    "used_off_chain fail --bypass used:0"
+    "patch_cut fail --cut-si used:0"
+  )
+fi
 wrong=0
 skipped=0
 for entry in "${cases[@]}"; do

@@ -19,7 +19,11 @@ echo "run_scan_shift: chains by clock: $domains"
 # Trace the chains, write the testbench inputs and shift
 mkdir -p "$folder"
 rm -f "$folder/chains.json" "$folder/cells.v" "$folder/scan_chains.svh" "$folder/sources.f" "$folder/sim.log"
-python3 tests/scan/trace_chains.py "$netlist" --domains "$domains" --json "$folder/chains.json"
+stepping=()
+if [ -n "${SCAN_USED_SPARES:-}" ]; then
+  stepping=(--used "$SCAN_USED_SPARES" ${SCAN_REFERENCE:+--reference "$SCAN_REFERENCE"})
+fi
+python3 tests/scan/trace_chains.py "$netlist" --domains "$domains" --json "$folder/chains.json" "${stepping[@]}"
 python3 tests/scan/make_bench.py "$folder/chains.json" --out "$folder" --seed "${SCAN_SEED:-1}"
 "$simulate" "$folder"
 echo "run_scan_shift: passed in $(( $(date +%s) - start )) s"

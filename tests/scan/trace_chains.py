@@ -156,6 +156,54 @@ def trace_chain(netlist, index, owner, clock_cache):
             "link_cells": link_cells, "first": flops[0], "last": flops[-1], "flops": flops}
 
 
+def read_used(path):
+    """Return the instances of a table of used spares, whose first line is a comment and second the header"""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if len(lines) < 3 or not lines[0].startswith("#") or lines[1].split("\t")[:2] != ["instance", "master"]:
+        raise ValueError(f"{path} is no table of used spares")
+    rows = [line.split("\t") for line in lines[2:] if line.strip()]
+    if any(len(row) != 8 for row in rows):
+        raise ValueError(f"{path} has rows without the eight fields of the header")
+    return {row[0]: row[1] for row in rows}
+
+
+def used_faults(chains, owner, netlist, used, reference):
+    """Place each used spare flop on its chain, and hold each chain's length to the layout before with
+    the added flops. Each added SDFH flop turns the polarity at scan_out once, and a link inverter
+    added or removed turns it too."""
+    faults = []
+    placed = {}
+    for name in sorted(used):
+        if name not in netlist.cells:
+            faults.append(f"used spare {name} is not in the netlist")
+        elif cell_kind(netlist.cells[name]).startswith("scan"):
+            if name in owner:
+                placed[name] = owner[name]
+            else:
+                faults.append(f"used spare flop {name} is on no chain")
+    strays = sorted(name for name in owner if name.startswith("spare_") and name not in used)
+    if strays:
+        faults.append(f"{len(strays)} spare flops are on a chain but not in the used table, such as {', '.join(strays[:3])}")
+    before = {chain["index"]: chain for chain in reference["chains"]} if reference else {}
+    polarity = lambda inverted: "inverting" if inverted else "not inverting"
+    flop_turns = lambda flops: sum("QN" in netlist.pins.get(name, {}) for name in flops)
+    for chain in chains:
+        added = [name for name in chain["flops"] if name.startswith("spare_")]
+        where = ", ".join(f"{name} at {owner[name][1]}" for name in added) or "no used spare flop"
+        text = f"chain {chain['index']}: {where}, {chain['length']} flops, {polarity(chain['inverted'])} at scan_out"
+        old = before.get(chain["index"])
+        if old:
+            links = chain["inverted"] ^ flop_turns(chain["flops"]) % 2
+            old_links = old["inverted"] ^ flop_turns(old["flops"]) % 2
+            text += f"; before {old['length']} flops, {polarity(old['inverted'])}, turned by {len(added)} added flops" + \
+                (" and by its links" if links != old_links else "")
+            if chain["length"] != old["length"] + len(added):
+                faults.append(f"chain {chain['index']}: {chain['length']} flops, not the {old['length']} of before "
+                              f"and {len(added)} added")
+        print(f"trace_chains: {text}")
+    return placed, faults
+
+
 def parse_domains(text):
     """Read 'core_clk:0-5 fe_clk:6' into {chain: clock}"""
     expected = {}
@@ -174,6 +222,8 @@ def main():
     parser.add_argument("--top", default="mammoth_dfe")
     parser.add_argument("--domains", required=True, help="expected clock of each chain, as 'core_clk:0-5 fe_clk:6'")
     parser.add_argument("--json", help="where to write the chains")
+    parser.add_argument("--used", help="table of the spares that a stepping uses, whose flops must be on chains")
+    parser.add_argument("--reference", help="the tracer's JSON file of the layout before the stepping")
     args = parser.parse_args()
 
     path = pathlib.Path(args.netlist)
@@ -221,6 +271,17 @@ def main():
     off_chain = [name for name in scan_flops if name not in owner]
     spares = [name for name in off_chain if name.startswith("spare_") and tied_clock(netlist, name)]
     orphans = [name for name in off_chain if name not in set(spares)]
+    used_flops = {}
+    if args.used:
+        try:
+            used = read_used(args.used)
+            reference = json.loads(pathlib.Path(args.reference).read_text()) if args.reference else None
+        except (OSError, ValueError) as error:
+            print(f"trace_chains: cannot read the used table or the reference: {error}")
+            sys.exit(1)
+        used_flops, more = used_faults(chains, owner, netlist, used, reference)
+        faults += more
+        print(f"trace_chains: {len(used_flops)} used spare flip-flops on the chains")
     print(f"trace_chains: {len(spares)} spare flip-flops, clock tied, on no chain")
     untied = [name for name in orphans if name.startswith("spare_")]
     if untied:
@@ -237,6 +298,8 @@ def main():
         cells = sorted(set(netlist.cells.values()) - {"ASSIGN"})
         record = {"netlist": str(path), "top": args.top, "cells": cells, "spares": len(spares),
                   "spare_flops": sorted(spares), "chains": chains}
+        if args.used:
+            record["used_flops"] = {name: list(place) for name, place in sorted(used_flops.items())}
         pathlib.Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
     for fault in faults:
         print(f"trace_chains: FAULT {fault}")
