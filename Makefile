@@ -45,6 +45,7 @@ include mk/verify.mk
 include mk/scan.mk
 include mk/handoff.mk
 include mk/a1.mk
+include mk/a1_checks.mk
 
 export FLOW_DIR THREADS DESIGN_DESCRIPTION GRADE
 export SDC_FILES := $(LAYOUT_SDC)
