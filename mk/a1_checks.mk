@@ -5,7 +5,7 @@ A1_USED_SPARES ?= $(A1_FLOW_DIR)/reports/used_spares.tsv
 A1_SCAN_DIR ?= build/scan_shift$(GRADE_SUFFIX)_a1
 A1_HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)_a1
 A1_SPARE_REPORT ?= $(A1_FLOW_DIR)/reports/spare_report_a1.rst
-SPARE_TABLE := $(FLOW_DIR)/reports/spare_cells.tsv
+SPARE_TABLE ?= $(FLOW_DIR)/reports/spare_cells.tsv
 
 # Fail unless the A1 and A0 views that a check reads exist. The A1 checks never rebuild a layout.
 define a1_inputs
