@@ -58,7 +58,7 @@ A1_FINAL_DEF := $(A1_FLOW_DIR)/final.def
 A1_FINAL_GDS := $(A1_FLOW_DIR)/final.gds
 A1_ECO_SCRIPTS := eco/a1/derive_patch.py tools/a1_patch_synth.tcl eco/a1/plan_patch.py eco/a1/apply_patch.tcl \
     eco/a1/route_prep.py eco/a1/route_patch.tcl eco/a1/splice.py eco/a1/repair_patch.tcl eco/a1/read_routed.tcl \
-    eco/a1/final_a1.tcl
+    eco/a1/final_a1.tcl eco/a1/layout.sh
 A1_LAYOUT_ENV = FLOW_DIR=$(A1_FLOW_DIR) DESIGN_DESCRIPTION=$(A1_DESIGN)
 CELL_LIBS_SS = $(shell echo 'source flow/settings/platform.tcl; puts [cell_libs SS]' | tclsh)
 CELL_LEFS = $(shell echo 'source flow/settings/platform.tcl; puts $$cell_lefs' | tclsh)
@@ -75,33 +75,10 @@ $(A1_FINAL_DEF): $(A1_FLOW_DIR)/stamps/layout
 	    > $(A1_PATCH)/derive.log 2>&1 || { tail -20 $(A1_PATCH)/derive.log; exit 1; }
 	@grep '^derive_patch: [0-9]* registers' $(A1_PATCH)/derive.log
 	@$(A1_PATCH_SYNTH) $(A1_PATCH) > $(A1_PATCH)/synth.log 2>&1 || { tail -20 $(A1_PATCH)/synth.log; exit 1; }
-	@python3 eco/a1/plan_patch.py --def $(A0_FINAL_DEF) --spares $(FLOW_DIR)/reports/spare_cells.tsv $(addprefix --lef ,$(CELL_LEFS)) \
-	    --plan $(A1_PATCH)/plan.json --netlist $(A1_PATCH)/a1_patch_mapped.v --edits $(A1_PATCH)/edits.tsv \
-	    --used $(A1_FLOW_DIR)/reports/used_spares.tsv --grade "$(if $(GRADE_SUFFIX),1.25 GHz,1.125 GHz)" \
-	    > $(A1_PATCH)/plan.log 2>&1 || { tail -20 $(A1_PATCH)/plan.log; exit 1; }
-	@grep -E '^plan_patch: (spares used|[0-9]+ clusters|patch nets)' $(A1_PATCH)/plan.log
-	@$(A1_LAYOUT_ENV) START_DB=$(FLOW_DIR)/final.odb PATCH_EDITS=$(A1_PATCH)/edits.tsv \
-	    $(LAYOUT) eco/a1/apply_patch.tcl > $(A1_PATCH)/apply.log 2>&1 || { tail -20 $(A1_PATCH)/apply.log; exit 1; }
-	@grep '^apply_patch: [0-9]' $(A1_PATCH)/apply.log
-	@python3 eco/a1/route_prep.py --a0 $(A0_FINAL_DEF) --patched $(A1_FLOW_DIR)/patch.def $(addprefix --lef ,$(CELL_LEFS)) \
-	    --cut $(A1_PATCH)/patch_cut.def --jobs $(A1_PATCH)/jobs.tsv > $(A1_PATCH)/route_prep.log 2>&1 \
-	    || { tail -20 $(A1_PATCH)/route_prep.log; exit 1; }
-	@cat $(A1_PATCH)/route_prep.log
-	@PATCH_DIR=$(A1_PATCH) $(LAYOUT) eco/a1/route_patch.tcl > $(A1_PATCH)/route.log 2>&1 \
-	    || { tail -20 $(A1_PATCH)/route.log; exit 1; }
-	@grep -E '^route_patch:|Number of violations' $(A1_PATCH)/route.log | tail -4
-	@python3 eco/a1/splice.py --patched $(A1_PATCH)/patch_cut.def --routed $(A1_PATCH)/routed_jobs.def \
-	    --jobs $(A1_PATCH)/jobs.tsv --output $(A1_PATCH)/routed.def
-	@PATCH_DIR=$(A1_PATCH) $(LAYOUT) eco/a1/repair_patch.tcl > $(A1_PATCH)/repair.log 2>&1 \
-	    || { tail -20 $(A1_PATCH)/repair.log; exit 1; }
-	@grep -E '^repair_patch: [0-9]|Number of violations' $(A1_PATCH)/repair.log | tail -2
-	@python3 eco/a1/splice.py --replace --patched $(A1_PATCH)/routed.def --routed $(A1_PATCH)/repaired_jobs.def \
-	    --jobs $(A1_PATCH)/jobs.tsv --output $(A1_PATCH)/repaired.def
-	@ROUTED_DEF=$(A1_PATCH)/repaired.def ROUTED_DB=$(A1_FLOW_DIR)/route.odb $(LAYOUT) eco/a1/read_routed.tcl \
-	    > $(A1_PATCH)/read.log 2>&1 || { tail -20 $(A1_PATCH)/read.log; exit 1; }
-	@$(A1_LAYOUT_ENV) START_DB=$(A1_FLOW_DIR)/route.odb CORNERS="slow fast" USED_SPARES=$(A1_FLOW_DIR)/reports/used_spares.tsv \
-	    $(LAYOUT) eco/a1/final_a1.tcl > $(A1_FLOW_DIR)/final.log 2>&1 || { tail -20 $(A1_FLOW_DIR)/final.log; exit 1; }
-	@grep -E '^final_a1: (slow|fast) (setup|written)|^final_a1: .*written' $(A1_FLOW_DIR)/final.log
+	@A1_PATCH=$(A1_PATCH) A1_FLOW_DIR=$(A1_FLOW_DIR) A0_FINAL_DEF=$(A0_FINAL_DEF) A0_FINAL_DB=$(FLOW_DIR)/final.odb \
+	    SPARE_TABLE=$(FLOW_DIR)/reports/spare_cells.tsv LEF_OPTIONS="$(addprefix --lef ,$(CELL_LEFS))" \
+	    GRADE_NAME="$(if $(GRADE_SUFFIX),1.25 GHz,1.125 GHz)" DESIGN_DESCRIPTION=$(A1_DESIGN) LAYOUT_COMMAND="$(LAYOUT)" \
+	    eco/a1/layout.sh
 
 $(A1_FINAL_GDS): $(A1_FINAL_DEF) scripts/stream_gds.py flow/settings/platform.tcl
 	@echo "a1-gds: log in $(A1_FLOW_DIR)/gds.log"

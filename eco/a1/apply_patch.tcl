@@ -73,6 +73,21 @@ set touched [open $flow_dir/patch/touched_nets.txt w]
 puts $touched [join [lsort [dict keys $touched_nets]] \n]
 close $touched
 
+# List the do-not-touch marks that stay, since the routed layout returns through DEF, which
+# carries none
+set marks [open $flow_dir/patch/dont_touch.tsv w]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        puts $marks "inst\t[$inst getName]"
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $marks "net\t[$net getName]"
+    }
+}
+close $marks
+
 write_db $flow_dir/patch.odb
 write_def $flow_dir/patch.def
 write_verilog $flow_dir/patch.v

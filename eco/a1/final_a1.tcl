@@ -4,6 +4,21 @@ source flow/load.tcl
 source flow/settings/route.tcl
 set block [ord::get_db_block]
 
+# Mark again what the A0 layout held do-not-touch, less the rewired spares and tie nets
+set marked 0
+set marks [open $flow_dir/patch/dont_touch.tsv]
+while {[gets $marks line] >= 0} {
+    lassign [split $line \t] kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+        error "final_a1: $kind $name is missing"
+    }
+    $object setDoNotTouch 1
+    incr marked
+}
+close $marks
+puts "final_a1: $marked do-not-touch marks set again"
+
 # Time on extracted wires, with the constraints read once the tree stands
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set ::clock_tree_built 1
@@ -35,6 +50,33 @@ foreach corner $corners {
         set hold [find_timing_paths -to [get_pins $pin] -corner [sta::find_corner $corner] -path_delay min]
         puts [format "final_a1: %s %s setup %.1f ps hold %.1f ps" $corner $pin [get_property $setup slack] [get_property $hold slack]]
     }
+}
+
+# Pins of the patch that miss hold at FF, for the next pass to delay with spare buffers
+set patch_pins {}
+set edit_file [open $::env(PATCH_EDITS)]
+while {[gets $edit_file line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign [split $line \t] action inst pin
+    dict set patch_pins $inst/$pin 1
+}
+close $edit_file
+set hold_file [open $flow_dir/patch/hold_pins.tsv w]
+set others 0
+foreach path [find_timing_paths -path_delay min -corner [sta::find_corner fast] -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [expr {[get_property $path slack]}]
+    if {[dict exists $patch_pins $pin]} {
+        set slash [string last / $pin]
+        puts $hold_file [format "%s\t%s\t%.1f" [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end] $slack]
+    } else {
+        incr others
+    }
+    puts [format "final_a1: hold at FF missed by %.1f ps at %s" [expr {-$slack}] $pin]
+}
+close $hold_file
+if {$others} {
+    error "final_a1: $others pins outside the patch miss hold at FF"
 }
 
 write_db $flow_dir/final.odb

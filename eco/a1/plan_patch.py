@@ -32,7 +32,10 @@ LEAF_UPPER_PENALTY = 10.0
 SAME_LEAF_REACH = 20.0
 
 # A patch net longer than this, end to end, gets a spare buffer
-LONG_NET = 30.0
+LONG_NET = 40.0
+
+# Hold delay that one spare buffer adds at FF, with its wire
+HOLD_STEP_PS = 8.0
 
 
 def unescape(name):
@@ -116,6 +119,7 @@ def main():
     parser.add_argument("--used", required=True, help="table of used spares to write")
     parser.add_argument("--grade", required=True, help="grade named in the table's title")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF files")
+    parser.add_argument("--hold", help="pins that missed hold at FF in an earlier pass, with their slack")
     args = parser.parse_args()
 
     components, nets, iterm_net, wires = read_def(args.def_path, r"clknet_leaf_\d+_core_clk")
@@ -226,14 +230,55 @@ def main():
         taken[name] = row
         position[name] = spare_point(row)
 
-    # Shorten the patch nets by moving a node to another free spare of its type, or by swapping
-    # two nodes of one type, while the half perimeter of the nets falls
-    # A net weighs by its sinks, since a spare gate of size 1 drives a long net to several loads slowly
+    # Gate levels before and after each node, counted from the leaves and the added flops' outputs
+    # to the data pins
+    def driver_of(net):
+        for name in members.get(net, []):
+            if any(pin in OUTPUTS and pin_net == net for pin, pin_net in nodes[name]["pins"].items()):
+                return name
+        return None
+
+    def sinks_of(net):
+        return [name for name in members.get(net, []) if any(pin not in OUTPUTS and pin_net == net
+                                                                for pin, pin_net in nodes[name]["pins"].items())]
+
+    before_levels = {}
+
+    def levels_before(name):
+        if name not in before_levels:
+            before_levels[name] = 0
+            if nodes[name]["kind"] != "dff":
+                drivers = [driver_of(net) for pin, net in nodes[name]["pins"].items() if pin not in OUTPUTS]
+                before_levels[name] = 1 + max([levels_before(driver) for driver in drivers if driver] or [0])
+        return before_levels[name]
+
+    after_levels = {}
+
+    def levels_after(name):
+        if name not in after_levels:
+            after_levels[name] = 0
+            outputs = [net for pin, net in nodes[name]["pins"].items() if pin in OUTPUTS]
+            sinks = [sink for net in outputs for sink in sinks_of(net) if nodes[sink]["kind"] != "dff"]
+            after_levels[name] = 1 + max([levels_after(sink) for sink in sinks] or [0])
+        return after_levels[name]
+
+    # A net on the deepest paths weighs up to five times as much as one on a short path, and a net
+    # weighs by its sinks, since a spare gate of size 1 drives a long net to several loads slowly
+    depth = max(levels_before(name) + levels_after(name) for name in nodes)
+    weight = {}
+    for net in members:
+        driver = driver_of(net)
+        through = (levels_before(driver) if driver else 0) + max([levels_after(sink) for sink in sinks_of(net)] or [0])
+        weight[net] = 1.0 + 4.0 * (through / depth) ** 4
+
     def net_length(net):
         points = [position[name] for name in members[net]] + fixed.get(net, [])
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
-        return (max(xs) - min(xs) + max(ys) - min(ys)) * max(1, len(points) - 1)
+        return (max(xs) - min(xs) + max(ys) - min(ys)) * max(1, len(points) - 1) * weight[net]
+
+    # Shorten the patch nets by moving a node to another free spare of its type, or by swapping
+    # two nodes of one type, while the weighted half perimeter of the nets falls
 
     def node_cost(names):
         touched = set(net for name in names for net in nodes[name]["pins"].values())
@@ -363,8 +408,7 @@ def main():
                 scan_net = iterm_net.get((inst, "SI"))
                 if scan_net is None or inst.startswith("spare_") or inst in changed:
                     continue
-                drivers = [(other, pin) for other, pin in nets[scan_net] if pin in OUTPUTS]
-                if not drivers or not components[drivers[0][0]][0].startswith("SDFH"):
+                if not any(pin in OUTPUTS for _, pin in nets[scan_net]):
                     continue
                 if "_sync" in inst or "_reset" in inst:
                     continue
@@ -393,6 +437,36 @@ def main():
                           node.get("register", name), " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))))
     for inst, net in changed.items():
         edits.append(("connect", inst, "D", net))
+
+    # Delay each pin that missed hold at FF in an earlier pass through spare buffers next to it,
+    # one for each 8 ps missed
+    held_pins = 0
+    if args.hold:
+        with open(args.hold) as hold_file:
+            for line in hold_file:
+                inst, pin, slack = line.split()
+                index = next((i for i, edit in enumerate(edits) if edit[1:3] == (inst, pin)), None)
+                if index is None:
+                    raise SystemExit(f"plan_patch: {inst}/{pin} missed hold but is no pin of the patch")
+                net = edits[index][3]
+                point = location(inst)
+                for stage in range(max(1, math.ceil(-float(slack) / HOLD_STEP_PS))):
+                    if not free.get("buf"):
+                        raise SystemExit("plan_patch: no free spare buffer is left for hold")
+                    row = min(free["buf"], key=lambda row: (distance(spare_point(row), point), row["cell"]))
+                    free["buf"].remove(row)
+                    delayed = f"a1_hold_{held_pins}"
+                    edits.append(("connect", row["cell"], "A", net))
+                    edits.append(("connect", row["cell"], "Y", delayed))
+                    used_rows.append((row["cell"], row["master"], row["cluster"], row["x_um"], row["y_um"], row["orient"],
+                                      f"hold {inst}/{pin}", f"A={net} Y={delayed}"))
+                    net = delayed
+                    held_pins += 1
+                edits[index] = ("connect", inst, pin, net)
+                if inst in [row[0] for row in used_rows]:
+                    used_rows = [row[:7] + (re.sub(rf"\b{pin}=\S+", f"{pin}={net}", row[7]),) if row[0] == inst else row
+                                 for row in used_rows]
+    print(f"plan_patch: {held_pins} spare buffers delay pins for hold")
 
     with open(args.edits, "w") as edit_file:
         edit_file.write(f"# Connection edits of stepping A1, {args.grade}, generated by eco/a1/plan_patch.py; do not edit\n")
