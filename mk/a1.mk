@@ -91,3 +91,36 @@ a1-layout: $(A1_FINAL_GDS)
 .PHONY: a1-layout
 
 endif
+
+# The grade's A1 sign-off and the project's own checks on the A1 layout. The A1 views are used as
+# built: a sub-make with the A1 folder never remakes them through the A0 stage rules.
+A1_SUBMAKE = $(MAKE) --no-print-directory -o $(A1_FLOW_DIR)/final.def -o $(A1_FLOW_DIR)/final.gds -o $(A1_FLOW_DIR)/final.v \
+    FLOW_DIR=$(A1_FLOW_DIR) CONFIG=$(A1_CONFIG) DESIGN_DESCRIPTION=$(A1_DESIGN)
+A1_HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)_a1
+
+a1-handoff: a1-layout
+	@$(A1_SUBMAKE) handoff HANDOFF_DIR=$(A1_HANDOFF_DIR)
+	@cp $(A1_FLOW_DIR)/reports/used_spares.tsv $(A1_HANDOFF_DIR)/used_spares.tsv
+
+a1-handoff-check:
+	@HANDOFF_USED_SPARES=$(A1_FLOW_DIR)/reports/used_spares.tsv $(A1_SUBMAKE) handoff-check HANDOFF_DIR=$(A1_HANDOFF_DIR)
+
+a1-clock-report:
+	@$(A1_SUBMAKE) clock-report
+
+a1-four-state-netlist:
+	@$(A1_SCAN_ENV) $(A1_SUBMAKE) four-state-netlist SCAN_DIR=$(A1_SCAN_DIR)
+
+a1-check-v0:
+	@$(A1_SUBMAKE) check-v0
+
+a1-signoff: a1-layout
+	@status=0; \
+	signoff run $(A1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in a1-scan-shift a1-four-state-netlist a1-clock-report a1-check-v0 a1-check-floorplan a1-check-untimed \
+	    a1-spare-report a1-handoff; do \
+	    $(MAKE) --no-print-directory $$check || { echo "a1-signoff: make $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: a1-handoff a1-handoff-check a1-clock-report a1-four-state-netlist a1-check-v0 a1-signoff
