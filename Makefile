@@ -250,7 +250,18 @@ SPARE_MAX_REACH ?= 16
 
 spare-report: $(FINAL_DEF)
 	python3 scripts/spare_report.py $(FINAL_DEF) --max-reach $(SPARE_MAX_REACH) \
-	    $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") -o runs/spare_report$(GRADE_SUFFIX).rst
+	    $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") -o $(FLOW_DIR)/reports/spare_report.rst
+
+# The committed excerpts in runs/, renewed from the build folders of both grades and steppings
+runs-reports:
+	@for grade in $(GRADES); do \
+	    suffix=$$([ $$grade = 1125 ] || echo _$$grade); \
+	    $(MAKE) --no-print-directory spare-report GRADE=$$grade && \
+	    cp build/flow$$suffix/reports/spare_report.rst runs/spare_report$$suffix.rst || exit 1; \
+	done
+	@$(MAKE) --no-print-directory a1-spare-report-record
+
+.PHONY: runs-reports
 
 # Deck rule V0.M1.AUX.3 over the whole die, since the sign-off DRC runs on a sample of its windows
 check-v0: $(FINAL_GDS)
@@ -266,6 +277,8 @@ signoff: $(FINAL_GDS)
 	for check in scan-shift four-state-netlist clock-report check-v0 spare-report handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: stepping A1 of the grade"; \
+	$(MAKE) --no-print-directory a1-signoff || status=1; \
 	exit $$status
 
 # The flow that CI runs on every landing. CI takes the 1.25 GHz grade through placement, because both
@@ -273,9 +286,10 @@ signoff: $(FINAL_GDS)
 # first. The bench runs at the period of each grade.
 CI_GRADE := 1250
 
-ci: grades-check ci-verify
+ci: grades-check steppings-check ci-verify
 	@$(MAKE) --no-print-directory ci-signoff GRADE=1125
 	@$(MAKE) --no-print-directory ci-bench GRADE=1250
+	@$(MAKE) --no-print-directory ci-a1-verify
 	@$(MAKE) --no-print-directory ci-layout GRADE=$(CI_GRADE)
 
 ci-layout: ci-flow equivalence early check-floorplan check-untimed ci-scan-shift
