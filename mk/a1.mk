@@ -124,3 +124,13 @@ a1-signoff: a1-layout
 	exit $$status
 
 .PHONY: a1-handoff a1-handoff-check a1-clock-report a1-four-state-netlist a1-check-v0 a1-signoff
+
+# Picture of the A1 layout with the changed nets and the used and free spares marked
+a1-picture:
+	@PICTURE_DEF=$(A1_FLOW_DIR)/final.def PICTURE_PNG=$(A1_FLOW_DIR)/a1.png USED_SPARES=$(A1_FLOW_DIR)/reports/used_spares.tsv \
+	    PATCH_JOBS=$(A1_PATCH)/jobs.tsv QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit eco/a1/picture_a1.tcl \
+	    > $(A1_FLOW_DIR)/picture.log 2>&1 || { tail -5 $(A1_FLOW_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(A1_FLOW_DIR)/picture.log
+	@echo "a1-picture: $(A1_FLOW_DIR)/a1.png"
+
+.PHONY: a1-picture
