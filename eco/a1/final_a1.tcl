@@ -52,6 +52,20 @@ foreach corner $corners {
     }
 }
 
+# Clock arrival of each new flop against the mean of the core_clk registers
+source flow/clock_arrivals.tcl
+set register_pins [register_clock_pins core_clk]
+foreach corner $corners {
+    lassign [arrival_spread $register_pins core_clk $corner] mean low high
+    puts [format "final_a1: %s core_clk registers arrive at %.1f ps on average, %.1f to %.1f ps" $corner $mean $low $high]
+    foreach pin $endpoints {
+        if {![string match spare_* $pin]} continue
+        set clock_pin [get_pins [string map {/D /CLK} $pin]]
+        set arrival [pin_arrival $clock_pin core_clk $corner]
+        puts [format "final_a1: %s %s clock arrives at %.1f ps, %+.1f ps from the mean" $corner [get_full_name $clock_pin] $arrival [expr {$arrival - $mean}]]
+    }
+}
+
 # Pins of the patch that miss hold at FF, for the next pass to delay with spare buffers
 set patch_pins {}
 set edit_file [open $::env(PATCH_EDITS)]
