@@ -93,6 +93,10 @@ if {$others} {
     error "final_a1: $others pins outside the patch miss hold at FF"
 }
 
+# Hold the spares to the floorplan's table and the used ones to the patch
+source flow/a1_checks.tcl
+check_spares_a1 $::env(SPARE_TABLE) $::env(USED_SPARES)
+
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
