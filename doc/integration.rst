@@ -301,10 +301,22 @@ can leave ``scan_out`` open.
 
 At stepping A1 each flop that the change adds lengthens a ``core_clk`` chain
 by one and flips that chain's polarity at ``scan_out``, because it has only
-an inverting output. The chains are traced again on each grade's A1 netlist,
-and run 22 (``runs/22_stepping_a1.rst``) and the A1 spare reports give their
-lengths and polarities. Take your expected ``scan_out`` values at A1 from
-there.
+an inverting output. The chains were traced again on each grade's A1 netlist
+(run 22), and the two grades differ, because each took its chain neighbours
+from its own layout:
+
+===== ===================== ===================== ===================== =====================
+Chain 1.125 GHz A1 flops    At ``scan_out``       1.25 GHz A1 flops     At ``scan_out``
+===== ===================== ===================== ===================== =====================
+0     960                   as shifted in         960                   as shifted in
+1     962                   as shifted in         962                   as shifted in
+2     963                   inverted              962                   as shifted in
+3     960                   as shifted in         962                   as shifted in
+4     963                   inverted              963                   inverted
+5     962                   as shifted in         961                   inverted
+6     860                   as shifted in         860                   as shifted in
+7     91                    inverted              91                    inverted
+===== ===================== ===================== ===================== =====================
 
 A chain of 961 flops takes 9.6 us to load at 100 MHz. The scan shift
 simulation of run 21 shifted patterns through all eight chains of each

@@ -842,9 +842,12 @@ lane-count decode drives bit 8 of ``0x0001`` for the revision. Slip and
 bit 3 keep their A0 logic.
 
 The spare flip-flop has only an inverting output, and its reset is a gate in
-front of D. The set, keep and reset of one channel therefore take about two
-NOR2, one OAI22 and one INV, and the whole change about 8 flops and 30 to 40
-gates.
+front of D. The clear of ``lost`` is an acknowledged STATUS read of the
+channel, a product of 11 terms that the four channels share, and the clusters
+hold NAND2 and NOR2 as their only small gates in numbers. The patch derived
+from the A1 RTL therefore takes 8 flops and 56 gates (20 NOR2, 15 NAND2, 13
+INV, 5 AOI22, 2 XNOR2 and 1 AO22), against the 30 to 40 gates first
+estimated, and spare buffers come on top of them (Spare mapping).
 
 Sources
 ~~~~~~~
@@ -874,11 +877,21 @@ Spare mapping
 ~~~~~~~~~~~~~
 
 The netlist patch is derived from the A1 RTL and mapped onto spare cells of
-the spare types only. Each gate of the patch takes the nearest free spare of
-its type, the new flops take spare flip-flops, and the inputs that a used
-spare no longer needs go back to its cluster's tie. No cell is added,
-removed, moved or resized, and no fill changes. The patch script writes a
-table of the spares that it used.
+the spare types only. ``eco/a1/derive_patch.py`` compares the synthesized A0
+and A1 netlists register by register, under each clock gate's enable. An
+added register takes its whole next-state cone, and a changed one keeps its
+A0 data net and takes the difference of the two cones through an XNOR, so
+that only the new terms are built. Synthesis maps this logic onto the spare
+types alone.
+
+Each gate of the patch then takes the nearest free spare of its type, the new
+flops take spare flip-flops, and the inputs that a used spare no longer needs
+go back to its cluster's tie. The gates are moved between free spares of
+their type while the length of the patch nets falls, each net weighted by its
+sinks and by the depth of the paths through it, so that the deepest cones
+stay together. A patch net longer than 40 um end to end is driven through
+the nearest free BUFx4. No cell is added, removed, moved or resized, and no
+fill changes. The patch script writes a table of the spares that it used.
 
 The register port lies at about x 74 to 92 um and y 80 to 91 um, near the top
 row, with no cluster north of it. The clusters next to it are c19, c20 and
@@ -905,7 +918,9 @@ M4 and below at the tap is preferred. It joins a ``core_clk`` chain next to
 its nearest chain neighbour, with ``scan_en`` on its scan enable. An added
 flop has only an inverting output, so it flips the polarity of its chain at
 ``scan_out``, and the chain table is traced again from the A1 netlist. Hold
-at FF on the new paths is met with spare buffers and inverters only.
+at FF on the new paths is met with spare buffers and inverters only. The
+layout is built in passes, and each pin of the patch that misses hold at FF
+gets spare buffers next to it in the next pass, one for each 8 ps missed.
 
 Masks
 ~~~~~
@@ -920,6 +935,15 @@ example). The ``core_clk`` trunk on M6 and M7 is therefore untouched, and the
 A1 clock report compares the macro offsets and hold with those of A0. If a
 held mask cannot be kept, the run that shows it is recorded and the layer
 leaves the held list with its reason.
+
+In practice the routing takes two sessions. The first holds every other net
+as fixed special wires, cuts each changed net only where its wire lands on a
+pin that left it, proving that every kept pin stays joined, and routes the new
+nets and the branches from the added pins to taps on the kept wires. The tie
+nets of the used clusters are routed again whole, because their M1 and M2
+wires run over the freed pins, and none of them reaches M5. The second
+session holds every net but the changed nets that have no wire on M5 and
+above, and mends the joins of the branches. Run 22 gives the figures.
 
 Sign-off of A1
 ~~~~~~~~~~~~~~

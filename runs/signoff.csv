@@ -27,6 +27,20 @@ mammoth_dfe_1250,setup_slack_ns,0.032408
 mammoth_dfe_1250,synth_cells,27629
 mammoth_dfe_1250,timed_endpoints,30268
 mammoth_dfe_1250,wire_length_um,193276
+mammoth_dfe_1250_a1,bench_symbol_rate_msps,52.082
+mammoth_dfe_1250_a1,cell_area_um2,5216.36
+mammoth_dfe_1250_a1,core_area_um2,14172.7
+mammoth_dfe_1250_a1,die_area_um2,15043.1
+mammoth_dfe_1250_a1,excepted_endpoints,1740
+mammoth_dfe_1250_a1,exceptions,8
+mammoth_dfe_1250_a1,hold_slack_ns,0.009292
+mammoth_dfe_1250_a1,max_delays_ns,0.8
+mammoth_dfe_1250_a1,period_ns,0.8
+mammoth_dfe_1250_a1,power_mw,58.8339
+mammoth_dfe_1250_a1,setup_slack_ns,0.032409
+mammoth_dfe_1250_a1,synth_cells,27508
+mammoth_dfe_1250_a1,timed_endpoints,30300
+mammoth_dfe_1250_a1,wire_length_um,195693
 mammoth_dfe_a1,bench_symbol_rate_msps,46.868
 mammoth_dfe_a1,cell_area_um2,5098.67
 mammoth_dfe_a1,core_area_um2,14172.7
