@@ -134,3 +134,11 @@ a1-picture:
 	@echo "a1-picture: $(A1_FLOW_DIR)/a1.png"
 
 .PHONY: a1-picture
+
+# Excerpt of the A1 clock report for the run records
+a1-clock-report-excerpt:
+	@python3 scripts/clock_report_rst.py $(A1_FLOW_DIR)/reports/clock_report_slow.tsv \
+	    $(A1_FLOW_DIR)/reports/clock_report_fast.tsv $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") \
+	    -o runs/clock_report$(GRADE_SUFFIX)_a1.rst
+
+.PHONY: a1-clock-report-excerpt
