@@ -10,7 +10,10 @@ reviews passed in the release run of release 1.1, run 19 on commit
 ``515df6e``, for both speed grades. The testbench runs and the sign-off, scan
 shift, four-state, clock report and hand-off checks passed again in the
 release run of release 1.2, run 21 on commit ``f09c6d4``, and the checks
-named in the fifth review ran in runs 20 and 21.
+named in the fifth review ran in runs 20 and 21. The checks and runs named
+in the sixth review passed in run 22 and in the release run of release 1.3,
+run 23 on commit ``f03066d``, for both grades, and the A1 unit testbench in
+``make ci``.
 
 First review
 ------------
