@@ -802,7 +802,8 @@ there, and every other site lies within 13.6 um.
 ``make spare-report`` measures the count by type, the area and the largest
 distance from a site to the nearest cell of each type on each grade's routed
 layout, and fails on an incomplete cluster or a reach over 16 um. It writes
-``runs/spare_report.rst`` and ``runs/spare_report_1250.rst``.
+its report to the build folder, and ``make runs-reports`` renews
+``runs/spare_report.rst`` and ``runs/spare_report_1250.rst`` from there.
 
 Clock of a spare flip-flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -961,11 +962,14 @@ The equivalence check compares the A1 layout with the synthesized A1 RTL,
 and the function checks run the testbench at A1. The clock report, the spare
 report and the hand-off views are made for A1 as for A0.
 
-``make a1-spare-report`` writes ``runs/spare_report_a1.rst`` and
+``make a1-spare-report`` writes the A1 spare report to the build folder, and
+``make a1-spare-report-record`` renews ``runs/spare_report_a1.rst`` and
 ``runs/spare_report_1250_a1.rst``. They list the used and the free spares,
 and give the reach of the free spares as a figure of their own rather than
-holding A1 to the A0 bound of 16 um. Near the register port that reach grows
-(about 31 um for a flip-flop once the nearest are used).
+holding A1 to the A0 bound of 16 um. That reach grew to 23.1 um (1.125 GHz)
+and 19.5 um (1.25 GHz) for a flip-flop and to 55.7 um and 54.8 um for a
+BUFx4, of which the patch used 12 and 11 (run 22). Every spare, used or free,
+still lies within 16 um of every site, because no cell has moved.
 
 RTL freeze
 ----------
