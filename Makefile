@@ -47,6 +47,7 @@ include mk/handoff.mk
 include mk/a1.mk
 include mk/a1_verify.mk
 include mk/a1_checks.mk
+include mk/a2.mk
 
 export FLOW_DIR THREADS DESIGN_DESCRIPTION GRADE
 export SDC_FILES := $(LAYOUT_SDC)

@@ -27,14 +27,18 @@ a1-sources: $(A1_SRC)/rtl/files.f
 
 .PHONY: a1-sources
 
-# Design descriptions of A1, from each grade's A0 description
+# Design descriptions of the steppings, from each grade's A0 description
 steppings:
 	python3 scripts/stepping.py design.json design_a1.json
 	python3 scripts/stepping.py design_1250.json design_1250_a1.json
+	python3 scripts/stepping.py design.json design_a2.json --stepping a2
+	python3 scripts/stepping.py design_1250.json design_1250_a2.json --stepping a2
 
 steppings-check:
 	python3 scripts/stepping.py design.json design_a1.json --check
 	python3 scripts/stepping.py design_1250.json design_1250_a1.json --check
+	python3 scripts/stepping.py design.json design_a2.json --stepping a2 --check
+	python3 scripts/stepping.py design_1250.json design_1250_a2.json --stepping a2 --check
 
 .PHONY: steppings steppings-check
 
@@ -51,7 +55,7 @@ a1-synth: a1-sources
 # The metal-only change on the grade's A0 routed layout: derive the patch, map it onto spares,
 # rewire them, cut the moved wire ends, route the changed nets with every other net held, and
 # splice the new wires in
-ifeq ($(filter %_a1,$(FLOW_DIR)),)
+ifeq ($(filter %_a1 %_a2,$(FLOW_DIR)),)
 A0_FINAL_DEF := $(FLOW_DIR)/final.def
 A1_PATCH := $(A1_FLOW_DIR)/patch
 A1_FINAL_DEF := $(A1_FLOW_DIR)/final.def

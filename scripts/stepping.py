@@ -1,32 +1,44 @@
 #!/usr/bin/env python3
-"""Design descriptions of stepping A1, which name the patched copies of the RTL, testbench and cases."""
+"""Design descriptions of the steppings, which name the patched copies of the RTL, testbench and cases."""
 
 import argparse
 import json
 import sys
 
-PATCHED = "build/a1/src/"
 COPIED = ("rtl/", "tb/", "tests/cases", "tests/unit/", "model/")
+
+# Where each stepping's RTL and tests come from, and the revision its testbench expects. The A1
+# testbench holds its revision, and A2's takes it as a plusarg, so that the A2 testbench can run on
+# the A1 RTL (a2-on-a1).
+STEPPINGS = {
+    "a1": {"rtl": "build/a1/src/", "tests": "build/a1/src/", "revision": None},
+    "a2": {"rtl": "build/a2/src/", "tests": "build/a2/src/", "revision": 2},
+    "a2-on-a1": {"rtl": "build/a1/src/", "tests": "build/a2/src/", "revision": 1},
+}
 
 # The reset order run powers up from random initial values with the front end released first. The
 # RTL's assertions are off in that run, because they judge the random state before reset acts.
 PLUSARGS = {"+test=reset_order": "+test=reset_order +release=fe_first +verilator+rand+reset+2 +verilator+noassert"}
 
 
-def patched_path(path):
-    return PATCHED + path if path.startswith(COPIED) else path
+def patched_path(prefix, path):
+    return prefix + path if path.startswith(COPIED) else path
 
 
-def stepping_design(base_path):
+def stepping_design(base_path, stepping):
     with open(base_path) as base_file:
         design = json.load(base_file)
-    design["files"] = [patched_path(path) for path in design["files"]]
-    design["inc"] = [patched_path(path) for path in design["inc"]]
-    design["model"] = patched_path(design["model"])
+    sources = STEPPINGS[stepping]
+    design["files"] = [patched_path(sources["rtl"], path) for path in design["files"]]
+    design["inc"] = [patched_path(sources["rtl"], path) for path in design["inc"]]
+    design["model"] = patched_path(sources["tests"], design["model"])
     bench = design["bench"]
     for key in ("files", "inc", "data"):
-        bench[key] = [patched_path(path) for path in bench[key]]
-    bench["plusargs"] = [PLUSARGS.get(entry, entry) for entry in bench["plusargs"]]
+        bench[key] = [patched_path(sources["tests"], path) for path in bench[key]]
+    plusargs = [PLUSARGS.get(entry, entry) for entry in bench["plusargs"]]
+    if sources["revision"] is not None:
+        plusargs = [f"{entry} +revision={sources['revision']}" for entry in plusargs]
+    bench["plusargs"] = plusargs
     return json.dumps(design, indent=1) + "\n"
 
 
@@ -34,10 +46,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="the grade's A0 design description")
     parser.add_argument("output")
+    parser.add_argument("--stepping", choices=sorted(STEPPINGS), default="a1")
     parser.add_argument("--check", action="store_true", help="fail if the output differs instead of writing it")
     args = parser.parse_args()
 
-    text = stepping_design(args.base)
+    text = stepping_design(args.base, args.stepping)
     if args.check:
         with open(args.output) as output_file:
             if output_file.read() != text:
