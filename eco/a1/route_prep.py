@@ -255,6 +255,31 @@ def plan_cut(wiring, removed_boxes, kept_pin_boxes):
     return cut
 
 
+def prune_dead(wiring, cut, pin_boxes):
+    """Wire elements below M5 left hanging behind a cut: walking out from the cut, an element
+    that joins at most one other kept element and touches no pin goes too."""
+    low = set(LOW_LAYERS) | {"M1"}
+    dead = set()
+    frontier = set(cut)
+    while frontier:
+        kept = [element for element in wiring if element[0] not in cut and element[0] not in dead]
+        reached = set()
+        for element in kept:
+            layers = via_layers(element[1], element[2]) if element[2].startswith("via") else {element[1]}
+            if not layers <= low:
+                continue
+            joined = contacts(element, [other for other in wiring if other[0] in frontier] + [element])
+            if not joined:
+                continue
+            if any(touches(box, element) or overlap(box[1:], extent(element)[1]) for box in pin_boxes):
+                continue
+            if len(contacts(element, kept)) <= 1:
+                reached.add(element[0])
+        dead |= reached
+        frontier = reached
+    return dead
+
+
 def nearest_on(points, target):
     """Nearest point to target on a wire's segments."""
     best = None
@@ -274,6 +299,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEF files")
     parser.add_argument("--cut", required=True, help="patched DEF to write, with the moved ends cut")
     parser.add_argument("--jobs", required=True, help="table of the nets to route and their taps")
+    parser.add_argument("--prune", action="store_true", help="also cut the wires below M5 that a cut leaves hanging")
     args = parser.parse_args()
 
     macros = read_lef_pins(args.lef)
@@ -321,6 +347,11 @@ def main():
         cut = plan_cut(wiring, removed_boxes, kept_pin_boxes)
         if removed and cut is None:
             raise SystemExit(f"route_prep: the wires of {name} cannot be cut from the pins that left it without opening it")
+        if args.prune and cut:
+            all_pins = [box for inst, pin in sorted(new_pins) for box in pin_boxes(inst, pin)]
+            cut = cut | prune_dead(wiring, cut, all_pins)
+            if not connected(wiring, cut, kept_pin_boxes):
+                raise SystemExit(f"route_prep: pruning the wires of {name} opens it")
         cut_lines[name] = cut
         kept = [element for element in wiring if element[0] not in cut]
         if any(int(element[1][1:]) >= 5 for element in kept):
