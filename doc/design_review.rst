@@ -13,7 +13,9 @@ release run of release 1.2, run 21 on commit ``f09c6d4``, and the checks
 named in the fifth review ran in runs 20 and 21. The checks and runs named
 in the sixth review passed in run 22 and in the release run of release 1.3,
 run 23 on commit ``f03066d``, for both grades, and the A1 unit testbench in
-``make ci``.
+``make ci``. The checks and runs named in the seventh review are those of the
+A2 record, run 24, of the release run of release 1.4, run 25, and of the A2
+checks in ``make ci``.
 
 First review
 ------------
@@ -570,3 +572,120 @@ these findings.
        traced again on the A1 netlist.
      - ``make a1-spare-report``, and the scan shift simulation through
        the A1 chains
+
+Seventh review: stepping A2
+---------------------------
+
+The plan for stepping A2 was reviewed by one reader who had no part in it,
+from the requirements, the plan with its section on stepping A2, the released
+RTL of the scheduler, input stage, equalizer and register port, the A1
+patches and scripts, the records of release 1.3 and a synthesized A0 netlist
+of the 1.125 GHz grade. Five findings held. Findings 28, 29, 31 and 32 are
+serious, because each would have left the race untested at one grade, left
+the erratum without evidence, or stopped A2. Finding 30 is moderate. The plan
+is fixed. The reader found these parts sound: gating the issue with
+``flushing`` or ``flush`` removes every pass issued without its pair
+(``pair_valid`` clears a cycle after ``flushing``, a pop needs an issue and
+``busy_count`` keeps it 23 cycles away, a grant excludes an issue, and in the
+cycle after ``flushing`` falls ``flush`` is still 1), ``flushing`` exists as
+the D net of the ``flush`` flop, NAND2 and OAI22 spares remain, no flop is
+added, and A0 and A1 rebuild unchanged when the A2 patches apply after those
+of A1. The review ran no timing. The A2 record (run 24) and the release run
+of release 1.4 (run 25) record the runs that cover these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - A sweep trial releases the front-end reset a whole number of
+       ``fe_clk`` edges after its stream starts, and the reset synchronizer
+       and the pair writes both follow ``fe_clk`` edges. The distance from a
+       pass to the rise of ``flushing`` is then n times 6.53 core cycles at
+       888.8 ps (7.26 at 800 ps), rounded, and the start phase only chooses
+       the rounding. Seven trials reach at most 14 of the 34 cycles between
+       one channel's passes, which is why release 1.3 saw the failure at
+       800 ps in 1 of 24 phases and never at 888.8 ps.
+     - serious
+     - A unit testbench of ``input_stage`` and ``scheduler`` stretches one
+       ``fe_clk`` period a trial to put the rise of ``flushing`` in every
+       cycle of a pass slot on every channel. With four channels running, a
+       channel's passes are 96 cycles apart, not 34, and the testbench covers
+       all 96 on each channel. The top-level sweep drops the fixed-phase wait
+       and steps the reset over successive ``fe_clk`` edges while passes
+       run (``eco/a2/test_bench.patch``).
+     - ``make a2-flush-race``, in which the unit testbench fails on a missed
+       cycle or channel and is seen to fail with a cycle and with a channel
+       left out, and the A2 flush sweep of the ``reset_fe`` run
+   * - 29
+     - The top-level testbench may not reach inside the design, so a cover
+       point on ``flushing``, ``array_free``, ``eligible`` and ``credit``
+       cannot be counted there, and a requirement to hit it could never
+       fail. An A2 testbench run on the A1 copies stops at the first read of
+       ``0x0001``, which reads revision 1 where 2 is expected, long before the
+       flush sweep.
+     - serious
+     - The cycle count lives in the unit testbench, which sees those
+       signals. The testbench takes the expected revision from
+       ``+revision=N``, which the stepping's design description gives, and
+       ``build/a2/design_a2_on_a1.json`` names the A1 RTL with the A2
+       testbench and ``+revision=1``. On A1 the expected failure is the
+       equalizer's pair assertion in the flush sweep, in each grade.
+     - ``make a2-evidence`` in both grades, recorded in
+       ``runs/erratum_flush_race.rst``, and the unit testbench failing on
+       the A1 scheduler with "channel 0 issued in the cycle flushing rose"
+       and "channel 0 issue_valid without pair_valid"
+   * - 30
+     - The thinned A1 runs took 36.1 s at 1.25 GHz in the release run, and
+       thinning saved 7.6 s at 800 ps and 10.1 s at 888.8 ps. A tap is read
+       through a full register handshake, and the testbench has no other way
+       in, so restoring full comparison gives about 43.7 s against the
+       sign-off's 40 s, before any sweep grows.
+     - moderate
+     - The fine sweep moves to the unit testbench and the fixed-phase wait
+       goes. ``+every_coefficient=0`` or ``1`` overrides the list of runs
+       that compare every coefficient, so that the cost of full comparison
+       can be measured. The A2 runs are timed at 1.25 GHz under the load of
+       a release run, and each run that stays thinned is listed with that
+       cost.
+     - The ``rtl_simulation_s`` of the A2 function check in the release run
+       (run 25), and the list of thinned runs in ``runs/mutants_a2.rst``
+   * - 31
+     - In the synthesized netlist the ``flush`` term enters ``issue`` at
+       input D of a four-input OR whose other inputs are used, and it
+       reaches 53 register D pins and the enables of 11 clock gates. A
+       wider gate is a resized or new cell, which the goals forbid. The A1
+       derivation works register by register and stops at the first changed
+       clock-gate enable, and 53 difference XNORs would exceed the 32 free
+       XNOR2. The clock-gating checks at the gates' own clock pins are the
+       likely worst endpoints at 800 ps.
+     - serious
+     - ``eco/a2/edit_netlist.py`` edits the A1 netlist at the net. It finds
+       the one gate input that takes the flush term into ``issue_valid`` and
+       puts the nearest free NAND2, NOR2 or OAI22 in series, taking the
+       inverted ``flush`` and ``flushing`` for a true input and the true ones
+       for an inverted input. Synthesis gave the grades different gates
+       (``_31040_``, an OR4x2, at 1.125 GHz and ``_31849_``, an AND3x1, at
+       1.25 GHz), and in each the nearest free gate was an OAI22
+       (``spare_c20_oai22`` and ``spare_c19_oai22``). All 64
+       endpoints are timed at SS and FF, the clock-gating checks at the
+       gates' own clock pins.
+     - The sign-off's equivalence check of each grade's A2 layout against
+       the A2 synthesis, and ``make a2-change-report`` in the A2 record
+       (run 24), with all 64 endpoints at SS and FF
+   * - 32
+     - At A1, bit 8 of the revision comes from a difference XNOR in front of
+       ``read_hold[8]``, because synthesis folded the constant. No tie cell
+       carries a revision bit, and ``read_hold[9]`` has no patch gate, so
+       moving a tie cannot make bit 9 read 1.
+     - serious
+     - The XNOR moves to ``read_hold[9]``, which shares its clock gate, and
+       the D pin of ``read_hold[8]`` returns to its A0 net, whose M5 wire A1
+       kept. The cut ends are counted against the held layers.
+     - The A2 testbench, which reads ``0x0001`` as lanes and revision 2, and
+       the sign-off's frozen check with M5 to M7 and V4 to V6 held

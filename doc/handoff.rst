@@ -18,6 +18,16 @@ differs in its cells and wires, and the Liberty models, SPEF and functional
 SDC carry the grade's own period and delays. Take the set of the grade that
 your ``core_clk`` runs at.
 
+Each grade also comes in steppings, each made in metal alone on the one
+before it. Release 1.2 is stepping A0, release 1.3 is A1 and release 1.4 is
+A2, and register ``0x0001`` [11:8] reads the revision (0, 1 or 2).
+``make a1-handoff`` and ``make a2-handoff`` write the views of A1 and A2 into
+``build/handoff_a1/`` and ``build/handoff_a2/`` (``build/handoff_1250_a1/``
+and ``build/handoff_1250_a2/`` with ``GRADE=1250``), and ``make signoff``
+writes them too. They have the same files as A0's, with ``used_spares.tsv``
+added. A0 and A1 carry the flush race erratum (integration notes, Stepping
+A2), so take A2 in the grade that you need.
+
 Views
 -----
 
@@ -36,6 +46,8 @@ File                                Contents                                    
 ``mammoth_dfe_FF.spef``             parasitics at FF                                   timer
 ``mammoth_dfe_func.sdc``            functional constraints                             timer
 ``mammoth_dfe_shift.sdc``           scan shift constraints                             timer
+``used_spares.tsv``                 at A1 and A2, the spare cells that the stepping    a later metal-only
+                                    uses, with their connections                       change
 ``README.rst``                      this document                                      you
 =================================== ================================================== ====================
 
@@ -176,3 +188,8 @@ with ``GRADE=1250``). To check another copy of the views, give its folder as
 LEF with one pin moved by 1 um fails the abstract session, and a functional SDC
 without ``fe_clk`` fails on the unclocked registers and unconstrained endpoints
 of that domain.
+
+``make a1-handoff-check`` and ``make a2-handoff-check`` check a stepping's
+views in the same way. Among the register clocks that a tie holds, they
+accept only those of the spare flip-flops that the stepping's table leaves
+free.

@@ -40,8 +40,10 @@ Power on the workload, TT         55.6 mW                 59.1 mW
 (estimate)
 Hand-off views                    ``build/handoff/``      ``build/handoff_1250/``
 Hand-off views of stepping A1     ``build/handoff_a1/``   ``build/handoff_1250_a1/``
+Hand-off views of stepping A2     ``build/handoff_a2/``   ``build/handoff_1250_a2/``
 Sign-off configuration            ``mammoth_dfe``         ``mammoth_dfe_1250``
 Sign-off configuration of A1      ``mammoth_dfe_a1``      ``mammoth_dfe_1250_a1``
+Sign-off configuration of A2      ``mammoth_dfe_a2``      ``mammoth_dfe_1250_a2``
 ================================= ======================= =======================
 
 Each grade has its own layout, so its cells, wires, chains and parasitics
@@ -208,6 +210,9 @@ reset, so the other domains see no broken transfer:
 * ``cfg_rst_n`` alone drops ``reg_ack``. An access in progress may still be
   carried out in the core but is not acknowledged.
 
+At A0 and A1 a front-end reset taken while passes run can meet the flush race
+(Stepping A2).
+
 The reset table in ``interface.rst`` gives each case in full.
 
 Port timing
@@ -318,6 +323,8 @@ Chain 1.125 GHz A1 flops    At ``scan_out``       1.25 GHz A1 flops     At ``sca
 7     91                    inverted              91                    inverted
 ===== ===================== ===================== ===================== =====================
 
+Stepping A2 adds no flop, so its chains are those of A1 in the table above.
+
 A chain of 961 flops takes 9.6 us to load at 100 MHz. The scan shift
 simulation of run 21 shifted patterns through all eight chains of each
 grade's final netlist with the clocks in phase, and every bit arrived.
@@ -419,8 +426,10 @@ against the A0 layout and fails on a change to any of them, or on a cell
 that is added, removed, moved or resized. Run 22 lists the nets and masks
 that changed in each grade.
 
-The A1 hand-off views have the same files as those of A0 and are written to
-``build/handoff_a1/`` and ``build/handoff_1250_a1/``. Take the views of your
+The A1 hand-off views have the same files as those of A0, with
+``used_spares.tsv`` added (the spares that the stepping uses and their
+connections), and are written to ``build/handoff_a1/`` and
+``build/handoff_1250_a1/``. Take the views of your
 grade and stepping, because the rewired spares change the netlist, the
 parasitics and the timing of the register port.
 
@@ -432,6 +441,56 @@ ungated leaf net of the ``core_clk`` register tree, and a used spare
 flip-flop no longer appears among the tied clock pins that static timing
 lists. The A1 clock report gives the clock arrival of the added flops. The
 new chain lengths and polarities are given with the chain table (Scan).
+
+Stepping A2
+-----------
+
+Release 1.4 is stepping A2 of both grades. A2 mends the flush race, an
+erratum of A0 and A1 (below). The only change that you see at the ports or
+in the registers is the revision in ``0x0001``, which reads 2. The timing
+budgets, resets and shift mode are those of A1, and A2 adds no flop, so the
+scan chains are those of A1 (Scan).
+
+A2 is made in metal alone on each grade's A1 routed layout. One spare gate is
+wired in series into the scheduler's issue term, and the revision gate that
+A1 put on bit 8 moves to bit 9. M5 to M7, V4 to V6 and the base layers are
+those of A1, and so are the outline, the keep-out, the pins and their
+positions, and the supply straps. The A2 sign-off holds these against the A1
+layout and fails on a change to any of them, or on a cell that is added,
+removed, moved or resized. Only the masks that change from A1 have to be
+made again. The A2 record (run 24) names them, and at 1.125 GHz they are M2,
+V1, V2, M3, V3 and M4.
+
+The A2 hand-off views are written to ``build/handoff_a2/`` and
+``build/handoff_1250_a2/``. They have the same files as those of A1, and
+their ``used_spares.tsv`` lists the spares of A1 and A2. Take the views of
+your grade and stepping. The spares left for a later change are given in the
+A2 spare reports (``runs/spare_report_a2.rst`` and
+``runs/spare_report_1250_a2.rst``).
+
+Erratum of A0 and A1: flush race
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At A0 and A1, in both grades, a front-end reset (``fe_rst_n``) taken while
+the core runs passes can make the scheduler issue a pass in the cycle in
+which the flush clears that pass's sample pair. The equalizer's assertion
+``issue_valid |-> pair_valid[issue_chan]`` then fails in simulation. The
+scheduler takes the flush a cycle after the input stage starts it, and
+because ``fe_clk`` and ``core_clk`` are asynchronous, the reset can reach the
+core in that cycle at either grade.
+
+In the records of release 1.3 the assertion failed at 800 ps in 1 of 24
+phases of an aligned sweep and in 5 of 8 unaligned starts. In those runs the
+pass issued without its pair wrote nothing and gave no output. That is what
+those runs showed, and it is not a proof that the pass is harmless. The
+evidence is recorded in ``runs/erratum_flush_race.rst``, and you can repeat
+it with ``make a2-evidence`` (``make a2-evidence GRADE=1250`` for the faster
+grade), which runs the A2 testbench on the A1 RTL and must fail at the pair
+assertion. The flush race unit testbench also fails on the A1 scheduler.
+
+There is no workaround in the block. The race needs only a front-end reset
+while passes run, and the core cycle in which the reset arrives cannot be
+chosen from outside the block. A2 is the stepping to build.
 
 Segment formats
 ---------------

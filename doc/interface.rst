@@ -74,14 +74,14 @@ acknowledge of a write. The channel number c is 0 to 3.
 Index               Access  Contents
 =================== ======= ===============================================================
 ``0x0000``          RO      identification, ``0x4D444645``
-``0x0001``          RO      [4:0] feedback lanes L, [11:8] revision (0 at A0, 1 at A1)
+``0x0001``          RO      [4:0] feedback lanes L, [11:8] revision (0 at A0, 1 at A1, 2 at A2)
 ``0x0010 + 4c``     RW      CTRL: [0] freeze, [1] train enable, [2] decision-directed allowed,
                             [3] format (0 broadcast, 1 reference)
 ``0x0011 + 4c``     RW      STEP: [7:0] mu_ff, [15:8] mu_fb
 ``0x0012 + 4c``     RW      LOCK: [15:0] lock threshold, [31:16] unlock threshold
 ``0x0013 + 4c``     RO      STATUS: [0] framed, [1] locked, [2] adapting, [3] write
                             rejected (cleared by the read), [4] format in use, [5] slip
-                            (cleared by the read), [6] lost (A1 only), [31:16] lock metric
+                            (cleared by the read), [6] lost (from A1), [31:16] lock metric
 ``0x1000 + 128c+k`` RW      feedforward coefficient k of channel c, k = 0 to 95
 ``0x2000 + 512c+k`` RW      feedback coefficient k + 1 of channel c, k = 0 to 24 L - 1
 =================== ======= ===============================================================
@@ -158,12 +158,14 @@ Lock loss and changes of the other CTRL fields never interrupt the output.
 Steppings
 ~~~~~~~~~
 
-Release 1.2 is stepping A0 and release 1.3 is stepping A1, in both speed
-grades. A1 adds the revision field and STATUS.lost, and nothing else changes
-at the ports or in the registers. You tell the steppings apart by the
-revision in ``0x0001`` bits [11:8], which reads 0 at A0 and 1 at A1. At A0
+Release 1.2 is stepping A0, release 1.3 is stepping A1 and release 1.4 is
+stepping A2, in both speed grades. A1 adds the revision field and
+STATUS.lost, and nothing else changes at the ports or in the registers. A2
+mends the flush race of A0 and A1 (below), and the revision is the only
+change that you see. You tell the steppings apart by the revision in
+``0x0001`` bits [11:8], which reads 0 at A0, 1 at A1 and 2 at A2. At A0
 STATUS bit 6 is reserved and reads 0, so use STATUS.lost only when the
-revision is 1.
+revision is 1 or more.
 
 STATUS.lost tells you that the channel's STATUS.locked has fallen from 1 to 0
 since your last STATUS read of that channel, even if the channel has locked
@@ -187,6 +189,14 @@ take the data with ``reg_ack``, the reset clears nothing in the core, but the
 read value is lost. That read has already cleared lost, so a lost bit that it
 carried is never seen by your software. STATUS.locked still gives the present
 lock state after such a reset.
+
+A0 and A1 have one listed erratum in both grades, the flush race. A
+front-end reset (``fe_rst_n``) taken while passes run can make the core issue
+a pass in the cycle in which the flush clears that pass's sample pair, and
+the equalizer's assertion ``issue_valid |-> pair_valid[issue_chan]`` fails in
+simulation. In the simulations of release 1.3 such a pass wrote nothing and
+gave no output, but that is not proven, and there is no workaround. A2 is the
+stepping to build. The integration notes (Stepping A2) give the evidence.
 
 Reset
 -----

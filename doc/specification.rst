@@ -971,6 +971,280 @@ and 19.5 um (1.25 GHz) for a flip-flop and to 55.7 um and 54.8 um for a
 BUFx4, of which the patch used 12 and 11 (run 22). Every spare, used or free,
 still lies within 16 um of every site, because no cell has moved.
 
+Stepping A2
+-----------
+
+Stepping A2, release 1.4, mends a race between the input stage's flush and
+the scheduler's issue of a pass. It is made in metal alone on each grade's A1
+routed database, under the same rules as A1, and software tells it apart by
+the revision alone. A0 and A1 stay buildable and signed off, and their final
+DEFs must stay byte-identical to those of release 1.3.
+
+=================================== ================ ================ ==========================
+Function                            A0               A1               A2
+=================================== ================ ================ ==========================
+``0x0001`` [11:8], revision         0                1                2
+STATUS bit 6                        reserved, 0      lost             lost
+scheduler issue held off by         ``flush``        ``flush``        ``flushing`` or ``flush``
+flush race                          erratum          erratum          mended
+=================================== ================ ================ ==========================
+
+Every function that the table leaves out is as at A1.
+
+Flush race
+~~~~~~~~~~
+
+The scheduler issues a pass when
+``issue = array_free && !access_ready && !flush && credit && (eligible != 0)``,
+and ``eligible`` takes the input stage's ``pair_valid``. ``flush`` is the
+input stage's ``flushing`` registered, and ``pair_valid`` clears a cycle
+after ``flushing`` rises. The scheduler therefore still sees ``flush`` at 0
+and the pair valid in the cycle in which ``flushing`` rises, and it issues. In
+the next cycle ``issue_valid`` is 1 while ``pair_valid[issue_chan]`` is 0,
+and the equalizer's assertion ``issue_valid |-> pair_valid[issue_chan]``
+fails.
+
+``flushing`` rises when a front-end reset is seen in the core domain. Because
+``fe_clk`` and ``core_clk`` are asynchronous, that cycle can fall anywhere in
+the 24-cycle schedule of passes, in both grades and at A0 and A1 alike. At A2
+the scheduler does not issue while ``flushing`` or ``flush`` is 1, and the
+assertion holds as it is written.
+
+Erratum of A0 and A1
+~~~~~~~~~~~~~~~~~~~~
+
+The flush race is a listed erratum of A0 and A1 in both grades, and A2 is the
+stepping to build. Its evidence is recorded in
+``runs/erratum_flush_race.rst``. ``make a2-evidence`` runs the A2 testbench on
+the A1 RTL of the grade (``GRADE=1250`` for the faster one), and the flush
+race unit testbench fails on the A1 scheduler (Verification of A2).
+
+In the records of release 1.3 the assertion failed at 800 ps in 1 of 24
+phases of an aligned sweep and in 5 of 8 unaligned starts. No run of that
+release showed it at 888.8 ps, although nothing in the logic rules it out
+there. In those runs the pass issued without its pair wrote nothing and gave
+no output, which is an observation of the runs and not a proof. The block
+offers no workaround. The race needs only a front-end reset while passes run,
+and the core cycle in which that reset arrives cannot be chosen from outside.
+
+Sources
+~~~~~~~
+
+The A1 patches are released and locked like the A0 sources, and every A2
+change of RTL or test is a new patch in ``eco/a2/``. ``make a2-sources``
+copies the RTL, the testbench, the model, the cases and the unit testbenches
+to ``build/a2/src/``, applies the patches of ``eco/a1/`` and then those of
+``eco/a2/``, ``rtl.patch`` first and the others in name order.
+
+* ``rtl.patch`` makes the input stage put out ``flushing`` and wires it
+  through ``mammoth_dfe`` and ``equalizer`` to the scheduler, which adds it to
+  the issue term. It also sets the revision in ``register_port`` to 2.
+* ``test_unit.patch`` adds the flush race unit testbench and brings the input
+  stage, equalizer and register port benches to the new port and revision.
+* ``test_bench.patch`` changes the top-level testbench. It takes the
+  revision that it expects in ``0x0001`` from the plusarg ``+revision=N``,
+  which every bench entry of the stepping's design description gives, so the
+  A2 testbench runs on the A1 RTL too. It also replaces the flush sweep
+  (Verification of A2).
+
+``design_a2.json`` and ``design_1250_a2.json`` are written by
+``scripts/stepping.py`` from each grade's description, name the A2 copies and
+give ``+revision=2``. ``make build/a2/design_a2_on_a1.json``
+(``build/a2/design_1250_a2_on_a1.json`` with ``GRADE=1250``) writes a
+description that names the A1 RTL with the A2 testbench and ``+revision=1``,
+which ``make a2-evidence`` runs.
+
+Netlist edit
+~~~~~~~~~~~~
+
+The register-by-register derivation of A1 does not serve here. The changed
+term reaches 64 endpoints in each grade, 53 register D pins (``issue_*``,
+``last_chan``, ``busy_count``, ``credit_count``, ``gap_count`` and
+``writeback_count``) and the enables of 11 clock gates, and a wider gate at
+its entry would be a new or resized cell. ``eco/a2/edit_netlist.py`` therefore
+edits the grade's A1 final DEF at the net, and the sign-off's equivalence
+check proves the result.
+
+The script finds the flush flop ``u_input_stage.flush``. Its QN is the
+inverted ``flush``, and its D path carries ``flushing``. The script follows
+the flush term forward through buffers and inverters to the one gate input
+whose cone reaches ``u_equalizer.u_scheduler.issue_valid``, and puts the free
+NAND2, NOR2 or OAI22 nearest that input in series with it. A true input takes
+NAND(~flush, ~flushing), and an inverted one takes NOR(flush, flushing). An
+OAI22 leaves its unused pair on the cluster's tie-low net for a NAND and on
+its tie-high net for a NOR. Each term comes from the net of the needed
+polarity whose driver lies nearest the spare.
+
+Synthesis gave the two grades different structures at this point:
+
+=============================== ==================================== ====================================
+Item                            1.125 GHz                            1.25 GHz
+=============================== ==================================== ====================================
+gate that takes the flush term  ``_31040_`` (OR4x2), input D, true   ``_31849_`` (AND3x1), input A,
+                                                                     inverted
+spare in series                 ``spare_c20_oai22``, 5.6 um away     ``spare_c19_oai22``, 7.0 um away
+function                        NAND(~flush, ~flushing)              NOR(flush, flushing)
+A1                              inverted ``flush`` (the flop's QN)   ``flush``
+A2                              ``spare_c20_low``                    ``flushing`` (the flop's D net)
+B1                              inverted ``flushing`` (the output    ``spare_c19_high``
+                                of the AND4 of the four flops
+                                behind it)
+B2                              ``spare_c20_low``                    ``spare_c19_high``
+driver of the flushing term     43.8 um from the spare               22.7 um from the spare
+=============================== ==================================== ====================================
+
+At A1, bit 8 of the revision comes from a difference XNOR in front of
+``read_hold[8]``, because synthesis folded the revision constant and no tie
+cell carries it. The script moves that XNOR to ``read_hold[9]``, which shares
+its clock gate, and returns the D pin of ``read_hold[8]`` to its A0 net.
+
+No cell is added, removed, moved or resized. The script writes the connection
+edits and the table of the spares that A1 and A2 use
+(``reports/used_spares.tsv`` in the A2 build folder). As at A1, the layout is
+built in passes, and a patch pin that misses hold at FF takes a spare buffer
+in the next pass.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The routing follows A1. The changed nets are routed on M2 to M4 while every
+other net is held, and M5 to M7 and V4 to V6 are held. At A2 the cut step
+(``route_prep.py --prune``) also cuts the wires below M5 that a cut leaves
+hanging. A changed net that then keeps no wire on M2 to M4 is routed again
+whole.
+
+The chip team orders only the masks that change from A1 to A2.
+``make a2-masks`` compares the grade's A1 and A2 GDS layer by layer, and the
+A2 record (run 24) names the masks that changed in each grade.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``make a2-change-report`` times every endpoint of the changed term and the
+paths into it, setup at SS with the grade's uncertainty and hold at FF, each
+corner in a run of its own. The clock-gating checks are taken at each gate's
+own clock pin, which the clock reaches earlier than the leaves, so they are
+the likely worst endpoints at 800 ps. One of the four flops behind ``flushing`` is
+``u_core_reset.rst``, whose net has a high fanout. The A2 record (run 24)
+gives the figures of both grades.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A2 adds no flop and takes no clock. The clock tree and the scan chains are
+those of A1, and ``make a2-scan-shift`` traces the chains from the A2
+netlist and shifts through them.
+
+Verification of A2
+~~~~~~~~~~~~~~~~~~
+
+The top-level testbench cannot see inside the block, and the rise of
+``flushing`` follows ``fe_clk`` edges, so a sweep of reset times reaches only
+some cycles of a pass slot. The flush race unit testbench
+(``tests/unit/flush_race_tb.sv`` in the A2 copies) therefore runs ``input_stage`` and
+``scheduler`` alone with all four channels busy. Each trial stretches one
+``fe_clk`` period to put the rise of ``flushing`` in a chosen core cycle, as
+the drift of an asynchronous clock would. With four channels in round robin,
+one pass every 24 cycles, a channel's passes are 96 cycles apart. The least
+spacing, 34 cycles, holds only while one channel runs alone.
+
+For each channel the testbench counts the cycles from its issue to the rise
+that its trials reached. It fails when any of the 96 cycles is missed on any
+channel, or when no trial put the channel's issue in the rise cycle. It also
+fails when a channel issues in the cycle in which ``flushing`` rose, and when
+``issue_valid`` comes without ``pair_valid``. ``make a2-flush-race`` runs it
+at the ``core_clk`` period of each grade, then on the A1 scheduler and with
+one cycle and one channel left out, and each of these runs must fail.
+
+The A2 flush sweep of the top-level testbench drops the A1 wait for a fixed
+phase of the clocks. Its trials let the front-end reset pin fall at
+successive ``fe_clk`` edges while a framed channel's passes run, and after
+each trial the testbench checks STATUS, the output and coefficients of the
+channel against the model. On the A1 RTL the expected failure is the
+equalizer's pair assertion. ``make a2-evidence`` passes only when the
+``reset_fe`` run alone fails, at that assertion and inside the flush sweep.
+
+The A2 testbench compares every coefficient in the runs that its list names
+and every seventh tap in the others, and ``+every_coefficient=0`` or ``1``
+overrides the list to measure what full comparison costs. The A2 runs are
+timed at 1.25 GHz under the load of a release run, and
+``runs/mutants_a2.rst`` lists each run that stays thinned with that cost.
+
+Sign-off of A2
+~~~~~~~~~~~~~~
+
+Each grade's A2 is signed off as its own configuration, ``mammoth_dfe_a2``
+and ``mammoth_dfe_1250_a2`` (``signoff/mammoth_dfe_a2.toml`` and
+``signoff/mammoth_dfe_1250_a2.toml``), with the grade's locked limits in
+``signoff/mammoth_dfe_a2.limits.toml`` and
+``signoff/mammoth_dfe_1250_a2.limits.toml``. The frozen table starts from the
+grade's A1 final database (``build/flow_a1/final.def`` or
+``build/flow_1250_a1/final.def``). It keeps the ports, the base layers, the
+pins, the pin order and the outline, holds M5, M6, M7, V4, V5 and V6, and
+allows no exception. The goals hold the cells added, removed, resized and
+moved at 0. The equivalence check proves the A2 layout against the
+synthesized A2 RTL (``make a2-synth``), and the function checks run the A2
+testbench on the A2 RTL.
+
+``make signoff`` of a grade builds and signs off A0, A1 and then A2.
+``make a2-signoff`` runs the A2 sign-off and then the project's checks on the
+A2 layout: the scan shift, the four-state check, the clock report, the V0
+check, the floorplan and untimed-pin checks, the spare report, the hand-off
+views, the change report and the mask comparison.
+
+The clock report now counts the spares that a stepping uses among the
+function's cells, at A1 and at A2, so its cell count, shares and utilization
+include them.
+
+The A2 spare checks hold the spares that A1 and A2 use to their table
+(``build/flow_a2/reports/used_spares.tsv`` or
+``build/flow_1250_a2/reports/used_spares.tsv``, written by
+``edit_netlist.py``), and every other spare to tied inputs and an open
+output. They are seen to fail on faulty copies: a used spare left tied, an
+unused spare connected, and a gate on a spare of the wrong type. The cases
+are those of ``tests/cases/a1_spare_faults/`` and the three of
+``tests/cases/a2_spare_faults/``, in which the issue term's OAI22 is left
+tied, placed on an AOI22 spare, or left with its output open.
+
+=============================== ====================================================================
+Target                          Result
+=============================== ====================================================================
+``make a2-sources``             the patched copies in ``build/a2/src/``
+``make a2-synth``               the synthesized A2 RTL, which the equivalence check compares with
+                                the A2 layout
+``make a2-layout``              the grade's A2 layout from its A1 database, in ``build/flow_a2/``
+                                (``build/flow_1250_a2/`` with ``GRADE=1250``)
+``make a2-signoff``             the A2 sign-off and the project's checks on the A2 layout
+``make a2-handoff``             the A2 hand-off views in ``build/handoff_a2/``
+                                (``build/handoff_1250_a2/``) with ``used_spares.tsv``, read back
+                                by ``make a2-handoff-check``
+``make a2-clock-report``        the clock report of the A2 layout
+``make a2-spare-report``        used and free spares and the reach of the free ones, which
+                                ``make a2-spare-report-record`` writes to
+                                ``runs/spare_report_a2.rst`` and ``runs/spare_report_1250_a2.rst``
+``make a2-check-floorplan``     the floorplan check of the A2 layout against the table of used
+                                spares, and the fault cases of A1 and A2
+``make a2-check-untimed``       the untimed-pin and spare checks of A2, as built and on faulty
+                                copies
+``make a2-scan-shift``          the chains of the A2 netlist traced and shifted
+``make a2-four-state-netlist``  the four-state check on the A2 netlist
+``make a2-check-v0``            the deck's V0 width rule over the whole A2 die
+``make a2-change-report``       setup at SS and hold at FF of every endpoint of the changed term
+                                and of the paths into it, one corner a run
+``make a2-masks``               the masks that differ between the A1 and A2 GDS
+``make a2-picture``             the A2 layout with the changed nets and the spares of A1 and A2
+                                marked
+``make a2-flush-race``          the flush race unit testbench at both periods, and on the A1
+                                scheduler and with trials left out, where it must fail
+``make a2-unit-tests``          the flush race, input stage and register port benches at A2, and
+                                the register port bench on the A0 and A1 RTL and faulty copies
+``make a2-evidence``            the A2 testbench on the grade's A1 RTL, which must fail at the
+                                pair assertion
+``make a2-signoff-function``    the sign-off's function checks of both A2 configurations
+``make ci-a2-verify``           the A2 checks that CI runs: the unit tests, the function checks at
+                                1.125 GHz, the bench at 1.25 GHz and the evidence of both grades
+=============================== ====================================================================
+
 RTL freeze
 ----------
 
