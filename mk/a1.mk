@@ -55,7 +55,8 @@ a1-synth: a1-sources
 # The metal-only change on the grade's A0 routed layout: derive the patch, map it onto spares,
 # rewire them, cut the moved wire ends, route the changed nets with every other net held, and
 # splice the new wires in
-ifeq ($(filter %_a1 %_a2,$(FLOW_DIR)),)
+# A sub-make that runs the A1 checks on another stepping's folder defines no A1 layout rule
+ifeq ($(filter %_a1 %_a2,$(FLOW_DIR))$(filter-out %_a1,$(A1_FLOW_DIR)),)
 A0_FINAL_DEF := $(FLOW_DIR)/final.def
 A1_PATCH := $(A1_FLOW_DIR)/patch
 A1_FINAL_DEF := $(A1_FLOW_DIR)/final.def
@@ -110,7 +111,7 @@ a1-handoff-check:
 	@HANDOFF_USED_SPARES=$(A1_FLOW_DIR)/reports/used_spares.tsv $(A1_SUBMAKE) handoff-check HANDOFF_DIR=$(A1_HANDOFF_DIR)
 
 a1-clock-report:
-	@$(A1_SUBMAKE) clock-report
+	@$(A1_SUBMAKE) clock-report CLOCK_REPORT_USED=$(A1_FLOW_DIR)/reports/used_spares.tsv
 
 a1-four-state-netlist:
 	@$(A1_SCAN_ENV) $(A1_SUBMAKE) four-state-netlist SCAN_DIR=$(A1_SCAN_DIR)

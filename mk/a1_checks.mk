@@ -19,7 +19,7 @@ endef
 a1-check-floorplan:
 	$(call a1_inputs,$(A1_FLOW_DIR)/final.def $(A1_USED_SPARES) $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/final.def)
 	scripts/check_floorplan_faults.sh $(A1_FLOW_DIR)/final.def $(A1_FLOW_DIR)/floorplan_faults --used $(A1_USED_SPARES) \
-	    --floorplan $(FLOW_DIR)/floorplan.def --reference $(FLOW_DIR)/final.def
+	    --floorplan $(FLOW_DIR)/floorplan.def --reference $(FLOW_DIR)/final.def $(STEPPING_FAULT_CASES)
 
 # Untimed-pin and spare checks of the A1 database, as built and on faulty copies
 a1-check-untimed:

@@ -76,3 +76,103 @@ a2-layout: $(A2_FINAL_GDS)
 .PHONY: a2-layout
 
 endif
+
+# The grade's A2 sign-off and the project's own checks on the A2 layout. The A2 views are used as
+# built, and the A1 checks run on them with the A2 folders and the table of spares of A1 and A2.
+A2_SUBMAKE = $(MAKE) --no-print-directory -o $(A2_FLOW_DIR)/final.def -o $(A2_FLOW_DIR)/final.gds -o $(A2_FLOW_DIR)/final.v \
+    FLOW_DIR=$(A2_FLOW_DIR) CONFIG=$(A2_CONFIG) DESIGN_DESCRIPTION=$(A2_DESIGN)
+A2_HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)_a2
+A2_USED_SPARES := $(A2_FLOW_DIR)/reports/used_spares.tsv
+A2_SCAN_DIR := build/scan_shift$(GRADE_SUFFIX)_a2
+A2_CHECKS = $(MAKE) --no-print-directory A1_FLOW_DIR=$(A2_FLOW_DIR) A1_USED_SPARES=$(A2_USED_SPARES) A1_SCAN_DIR=$(A2_SCAN_DIR) \
+    A1_HANDOFF_DIR=$(A2_HANDOFF_DIR) STEPPING_FAULT_CASES="--cases tests/cases/a2_spare_faults"
+
+a2-handoff: a2-layout
+	@$(A2_SUBMAKE) handoff HANDOFF_DIR=$(A2_HANDOFF_DIR)
+	@cp $(A2_USED_SPARES) $(A2_HANDOFF_DIR)/used_spares.tsv
+
+a2-handoff-check:
+	@HANDOFF_USED_SPARES=$(A2_USED_SPARES) $(A2_SUBMAKE) handoff-check HANDOFF_DIR=$(A2_HANDOFF_DIR)
+
+a2-clock-report:
+	@$(A2_SUBMAKE) clock-report CLOCK_REPORT_USED=$(A2_USED_SPARES)
+
+a2-four-state-netlist:
+	@SCAN_USED_SPARES=$(A2_USED_SPARES) SCAN_REFERENCE=$(A2_SCAN_DIR)/reference/chains.json \
+	    $(A2_SUBMAKE) four-state-netlist SCAN_DIR=$(A2_SCAN_DIR)
+
+a2-check-v0:
+	@$(A2_SUBMAKE) check-v0
+
+a2-check-floorplan:
+	@$(A2_CHECKS) a1-check-floorplan
+
+a2-check-untimed:
+	@$(A2_CHECKS) a1-check-untimed
+
+a2-handoff-untimed:
+	@$(A2_CHECKS) a1-handoff-untimed
+
+a2-scan-shift:
+	@$(A2_CHECKS) a1-scan-shift
+
+a2-scan-shift-faults:
+	@$(A2_CHECKS) a1-scan-shift-faults
+
+A2_SPARE_REPORT ?= $(A2_FLOW_DIR)/reports/spare_report_a2.rst
+
+a2-spare-report:
+	@$(A2_CHECKS) a1-spare-report A1_SPARE_REPORT=$(A2_SPARE_REPORT)
+
+a2-spare-report-record:
+	@for grade in $(GRADES); do \
+	    suffix=$$([ $$grade = 1125 ] || echo _$$grade); \
+	    $(MAKE) --no-print-directory a2-spare-report GRADE=$$grade A2_SPARE_REPORT=runs/spare_report$${suffix}_a2.rst || exit 1; \
+	done
+
+a2-signoff: a2-layout
+	@status=0; \
+	signoff run $(A2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in a2-scan-shift a2-four-state-netlist a2-clock-report a2-check-v0 a2-check-floorplan a2-check-untimed \
+	    a2-spare-report a2-handoff a2-change-report a2-masks; do \
+	    $(MAKE) --no-print-directory $$check || { echo "a2-signoff: make $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: a2-handoff a2-handoff-check a2-clock-report a2-four-state-netlist a2-check-v0 a2-check-floorplan a2-check-untimed \
+    a2-handoff-untimed a2-scan-shift a2-scan-shift-faults a2-spare-report a2-spare-report-record a2-signoff
+
+# Picture of the A2 layout with the changed nets and the spares of A1 and A2 marked
+a2-picture:
+	@PICTURE_DEF=$(A2_FLOW_DIR)/final.def PICTURE_PNG=$(A2_FLOW_DIR)/a2.png USED_SPARES=$(A2_USED_SPARES) \
+	    PATCH_JOBS=$(A2_FLOW_DIR)/patch/jobs.tsv QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit eco/a1/picture_a1.tcl \
+	    > $(A2_FLOW_DIR)/picture.log 2>&1 || { tail -5 $(A2_FLOW_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(A2_FLOW_DIR)/picture.log
+	@echo "a2-picture: $(A2_FLOW_DIR)/a2.png"
+
+# Excerpt of the A2 clock report for the run records
+a2-clock-report-excerpt:
+	@python3 scripts/clock_report_rst.py $(A2_FLOW_DIR)/reports/clock_report_slow.tsv \
+	    $(A2_FLOW_DIR)/reports/clock_report_fast.tsv $(if $(LAYOUT_NAME),--layout "$(LAYOUT_NAME)") \
+	    -o runs/clock_report$(GRADE_SUFFIX)_a2.rst
+
+.PHONY: a2-picture a2-clock-report-excerpt
+
+# Timing of every endpoint of the changed issue term and of the paths into it, one corner a run
+a2-change-report:
+	@for corner in slow fast; do \
+	    log=$(A2_FLOW_DIR)/change_$$corner.log; \
+	    START_DB=$(A2_FLOW_DIR)/final.odb FLOW_DIR=$(A2_FLOW_DIR) CORNERS=$$corner $(LAYOUT) eco/a2/change_report.tcl \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^change_timing:' $$log; \
+	done
+	@echo "a2-change-report: endpoint tables in $(A2_FLOW_DIR)/reports/change_slow.tsv and change_fast.tsv"
+
+# Masks that differ between the A1 and A2 layouts
+a2-masks:
+	@klayout -zz -r scripts/mask_diff.py -rd before=$(A1_FLOW_DIR)/final.gds -rd after=$(A2_FLOW_DIR)/final.gds \
+	    -rd report=$(A2_FLOW_DIR)/reports/changed_masks.tsv > $(A2_FLOW_DIR)/masks.log 2>&1 \
+	    || { tail -20 $(A2_FLOW_DIR)/masks.log; exit 1; }
+	@grep 'layers differ' $(A2_FLOW_DIR)/masks.log
+
+.PHONY: a2-change-report a2-masks

@@ -2,7 +2,7 @@
 # Floorplan check on faulty copies
 set -euo pipefail
 
-usage="usage: check_floorplan_faults.sh PLACED_DEF OUTPUT_DIR [--used TABLE --floorplan DEF --reference DEF]"
+usage="usage: check_floorplan_faults.sh PLACED_DEF OUTPUT_DIR [--used TABLE --floorplan DEF --reference DEF --cases DIR]"
 if [[ $# -lt 2 ]]; then
     echo "$usage" >&2
     exit 2
@@ -14,11 +14,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 floorplan=$(dirname "$placed")/floorplan.def
 used=
 reference=()
+more_cases=()
 while [[ $# -gt 0 ]]; do
     case $1 in
         --used) used=$2 ;;
         --floorplan) floorplan=$2 ;;
         --reference) reference=(--reference "$2") ;;
+        --cases) more_cases+=("$2"/*.txt) ;;
         *) echo "$usage" >&2; exit 2 ;;
     esac
     shift 2 || { echo "$usage" >&2; exit 2; }
@@ -42,6 +44,7 @@ cases=("$root/tests/cases/floorplan_faults.txt" "$root"/tests/cases/spare_faults
 if [[ -n $used ]]; then
     cases+=("$root"/tests/cases/a1_spare_faults/*.txt)
 fi
+cases+=("${more_cases[@]}")
 missed=0
 for case in "${cases[@]}"; do
     name=$(basename "$case" .txt)

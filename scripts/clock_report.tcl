@@ -102,18 +102,39 @@ set cells 0
 set slvt 0
 set spare_area 0.0
 set spares 0
+
+# Spares that a stepping uses are cells of the function, those used as hold buffers among them
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set table [open $::env(USED_SPARES)]
+    gets $table
+    gets $table
+    while {[gets $table line] >= 0} {
+        lassign [split $line \t] used_name master cluster x y orient function
+        dict set used_spares $used_name $function
+    }
+    close $table
+    if {![dict size $used_spares]} {
+        error "clock report: $::env(USED_SPARES) names no used spare"
+    }
+}
+set used_spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[string match spare_* [$inst getName]]} {
+    set used_function [expr {[dict exists $used_spares [$inst getName]] ? [dict get $used_spares [$inst getName]] : ""}]
+    if {[string match spare_* [$inst getName]] && $used_function eq ""} {
         set spare_area [expr {$spare_area + $area}]
         incr spares
         continue
     }
+    if {$used_function ne ""} {
+        incr used_spare_count
+    }
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match "hold *" $used_function]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_buffers
     }
@@ -128,6 +149,12 @@ row "hold buffers" $hold_buffers "" 1
 row "hold buffer area (um2)" [format %.1f $hold_area] "" 1
 row "standard-cell area of the function (um2)" [format %.1f $cell_area] "" 1
 row "spare cells, area (um2)" [format "%d, %.1f" $spares $spare_area] "" 1
+if {[dict size $used_spares]} {
+    if {$used_spare_count != [dict size $used_spares]} {
+        error "clock report: [dict size $used_spares] used spares listed, $used_spare_count found"
+    }
+    row "used spare cells, counted in the function" $used_spare_count "" 1
+}
 row "hold buffers, share of the function's area (%)" [format %.2f $hold_share] "< $hold_buffer_limit_pct" \
     [expr {$hold_share < $hold_buffer_limit_pct}]
 row "hold buffers, share with spare cells (%)" [format %.2f $hold_share_all] "< $hold_buffer_limit_pct" \
@@ -154,7 +181,8 @@ foreach blockage [$block getBlockages] {
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} continue
     set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $keepout_area}]

@@ -257,7 +257,8 @@ def plan_cut(wiring, removed_boxes, kept_pin_boxes):
 
 def prune_dead(wiring, cut, pin_boxes):
     """Wire elements below M5 left hanging behind a cut: walking out from the cut, an element
-    that joins at most one other kept element and touches no pin goes too."""
+    that joins at most one other kept element and touches no pin goes too, and so does a via
+    that joins kept wires on one of its layers alone."""
     low = set(LOW_LAYERS) | {"M1"}
     dead = set()
     frontier = set(cut)
@@ -273,8 +274,16 @@ def prune_dead(wiring, cut, pin_boxes):
                 continue
             if any(touches(box, element) or overlap(box[1:], extent(element)[1]) for box in pin_boxes):
                 continue
-            if len(contacts(element, kept)) <= 1:
+            joined_kept = [other for other in kept if other[0] in contacts(element, kept)]
+            if len(joined_kept) <= 1:
                 reached.add(element[0])
+            elif element[2].startswith("via"):
+                # A via that joins wires on one of its layers alone leaves a bare pad on the other
+                touched = set()
+                for other in joined_kept:
+                    touched |= layers & extent(other)[0]
+                if len(touched) < 2:
+                    reached.add(element[0])
         dead |= reached
         frontier = reached
     return dead
@@ -359,6 +368,7 @@ def main():
         if not added:
             continue
 
+
         # Join each added pin at the nearest point of the kept wiring on M2 to M4. A cut end is
         # taken first, since the wire there led to the pin that the new one replaces.
         taps = {}
@@ -374,9 +384,17 @@ def main():
                     if best is None or reach < best[0]:
                         best = (reach, element[1], point)
             if best is None:
-                raise SystemExit(f"route_prep: {name} keeps no wire on M2 to M4 for a tap")
+                break
             _, layer, point = best
             taps.setdefault((layer, point), []).append(f"{inst}/{pin}")
+
+        # A pruned net left without a tap on M2 to M4 is routed again whole, unless it keeps upper wires
+        if len(taps) < 1 or sum(len(pins) for pins in taps.values()) < len(added):
+            if not args.prune or any(int(element[1][1:]) >= 5 for element in kept):
+                raise SystemExit(f"route_prep: {name} keeps no wire on M2 to M4 for a tap")
+            cut_lines[name] = set(element[0] for element in wiring)
+            jobs.append((name, "renew", "", "", "-", " ".join(f"{i}/{p}" for i, p in sorted(new_pins))))
+            continue
 
         # Pins that meet the wiring at one point share a tap
         for (layer, point), pins in sorted(taps.items()):

@@ -14,6 +14,7 @@ ISSUE_FLOP = re.compile(r"u_equalizer\.u_scheduler\.issue_valid\$")
 READ_HOLD = "u_register_port.read_hold[{}]$"
 SPARE_BUFFER = "BUFx4_ASAP7_75t_L"
 SPARE_NAND = "NAND2x1_ASAP7_75t_L"
+SPARE_NOR = "NOR2x1_ASAP7_75t_L"
 SPARE_OAI = "OAI22x1_ASAP7_75t_L"
 
 # Cells that pass a signal through, with the inversion each makes
@@ -115,6 +116,17 @@ class Netlist:
                 found.extend(self.forward(self.output_net(inst), inverted != inversion))
         return found
 
+    def forward_nets(self, net, inverted=False):
+        """Nets behind buffers and inverters that a net drives, each with its polarity."""
+        found = []
+        for inst, pin in self.loads.get(net, []):
+            inversion = pass_inversion(self.cells[inst]["master"])
+            if inversion is not None:
+                output = self.output_net(inst)
+                found.append((output, inverted != inversion))
+                found.extend(self.forward_nets(output, inverted != inversion))
+        return found
+
     def backward(self, net, inverted=False):
         """Nets behind a net through buffers and inverters, each with its polarity."""
         found = [(net, inverted)]
@@ -160,6 +172,9 @@ def main():
     edits = []
 
     def connect(inst, pin, net):
+        if netlist.cells[inst]["pins"].get(pin) == net:
+            print(f"edit_netlist: {inst}/{pin} stays on {net}")
+            return
         edits.append((inst, pin, net))
         print(f"edit_netlist: {inst}/{pin} to {net}")
 
@@ -168,7 +183,6 @@ def main():
     flush_pins = netlist.cells[flush_flop]["pins"]
     inverted_flush = flush_pins["QN"]
     flushing_nets = netlist.backward(flush_pins["D"])
-    inverted_flushing = [net for net, inverted in flushing_nets if inverted]
     print(f"edit_netlist: flush flop {flush_flop}, inverted flush {inverted_flush}")
     path = " ".join(net + ("-" if inverted else "+") for net, inverted in flushing_nets)
     print(f"edit_netlist: flushing along the D path: {path}")
@@ -187,11 +201,17 @@ def main():
     gate, gate_pin, flush_net, gate_inverted = issue_inputs[0]
     print(f"edit_netlist: the issue term enters {gate}/{gate_pin} ({netlist.cells[gate]['master']})")
 
-    # The input takes the flush term true, so the gate in series is a NAND of the inverted terms
-    if gate_inverted:
-        raise SystemExit(f"edit_netlist: {gate}/{gate_pin} takes the flush term inverted")
-    if not inverted_flushing:
-        raise SystemExit("edit_netlist: no inverted flushing net on the flush flop's D path")
+    # A true flush input takes NAND(~flush, ~flushing) and an inverted one NOR(flush, flushing). Every
+    # net of the needed polarity on the flush and flushing paths may feed the spare.
+    flush_nets = [(inverted_flush, True)] + [(net, inverted) for net, inverted in netlist.forward_nets(inverted_flush, True)]
+    # A hold buffer's output is left out, since the buffer delays the term on purpose
+    def usable(net):
+        return not netlist.driver[net][0].startswith("hold")
+
+    flush_terms = [net for net, inverted in flush_nets if inverted != gate_inverted and usable(net)]
+    flushing_terms = [net for net, inverted in flushing_nets if inverted != gate_inverted and usable(net)]
+    if not flush_terms or not flushing_terms:
+        raise SystemExit("edit_netlist: no flush or flushing net of the needed polarity")
 
     # Free spares, less those of A1
     comment, used_header, a1_rows = read_table(args.a1_used)
@@ -208,20 +228,30 @@ def main():
         free.remove(best)
         return best
 
-    # The free NAND2 or OAI22 nearest the OR input, an OAI22 with its second inputs on the cluster's
-    # tie-low net; flushing is taken from the inverted net whose driver is nearest
+    # The free gate nearest the input: a NAND2 (NOR2 for an inverted input), or an OAI22 whose
+    # unused pair stays on the cluster's tie net, low for NAND and high for NOR. Each term comes from
+    # the net of its polarity whose driver lies nearest.
     gate_point = netlist.point(gate)
-    spare = take_spare([SPARE_NAND, SPARE_OAI], [gate_point])
+    two_input = SPARE_NOR if gate_inverted else SPARE_NAND
+    spare = take_spare([two_input, SPARE_OAI], [gate_point])
     spare_point = (float(spare["x_um"]), float(spare["y_um"]))
-    flushing_net = min(inverted_flushing, key=lambda net: distance(netlist.point(netlist.driver[net][0]), spare_point))
+
+    def nearest(nets):
+        return min(nets, key=lambda net: (distance(netlist.point(netlist.driver[net][0]), spare_point), net))
+
+    flush_net = nearest(flush_terms)
+    flushing_net = nearest(flushing_terms)
     term_net = "a2_issue_flush"
-    if spare["master"] == SPARE_NAND:
-        pins = {"A": inverted_flush, "B": flushing_net, "Y": term_net}
+    if spare["master"] == two_input:
+        pins = {"A": flush_net, "B": flushing_net, "Y": term_net}
     else:
-        tie_low = spare["cluster"] + "_low"
-        if tie_low not in netlist.loads:
-            raise SystemExit(f"edit_netlist: cluster {spare['cluster']} has no tie-low net {tie_low}")
-        pins = {"A1": inverted_flush, "A2": tie_low, "B1": flushing_net, "B2": tie_low, "Y": term_net}
+        tie = spare["cluster"] + ("_high" if gate_inverted else "_low")
+        if tie not in netlist.loads:
+            raise SystemExit(f"edit_netlist: cluster {spare['cluster']} has no tie net {tie}")
+        if gate_inverted:
+            pins = {"A1": flush_net, "A2": flushing_net, "B1": tie, "B2": tie, "Y": term_net}
+        else:
+            pins = {"A1": flush_net, "A2": tie, "B1": flushing_net, "B2": tie, "Y": term_net}
     for pin, net in pins.items():
         connect(spare["cell"], pin, net)
     connect(gate, gate_pin, term_net)
