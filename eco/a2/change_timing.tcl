@@ -1,7 +1,13 @@
 # Timing of the nets that stepping A2 changes
 
+# The corner option, left out in a run that reads one corner alone
+proc corner_option {corner} {
+    set object [sta::find_corner $corner]
+    return [expr {$object eq "NULL" ? {} : [list -corner $object]}]
+}
+
 proc pin_slack {pin corner delay} {
-    set path [find_timing_paths -to $pin -corner [sta::find_corner $corner] -path_delay $delay]
+    set path [find_timing_paths -to $pin {*}[corner_option $corner] -path_delay $delay]
     if {$path eq ""} {
         error "change_timing: no $delay path ends at [get_full_name $pin]"
     }
@@ -55,7 +61,7 @@ proc report_change {corner out_path} {
     set cell [get_cells -of_objects $term]
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
         foreach start [get_pins [get_fanin -to $input -startpoints_only]] {
-            set path [find_timing_paths -from $start -through $input -corner [sta::find_corner $corner] -path_delay max]
+            set path [find_timing_paths -from $start -through $input {*}[corner_option $corner] -path_delay max]
             if {$path eq ""} continue
             puts [format "change_timing: %s through %s from %s setup %.1f ps" $corner [get_full_name $input] \
                 [get_full_name $start] [get_property $path slack]]
