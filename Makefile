@@ -48,6 +48,8 @@ include mk/a1.mk
 include mk/a1_verify.mk
 include mk/a1_checks.mk
 include mk/a2.mk
+include mk/a2_unit.mk
+include mk/a2_verify.mk
 
 export FLOW_DIR THREADS DESIGN_DESCRIPTION GRADE
 export SDC_FILES := $(LAYOUT_SDC)
@@ -179,10 +181,12 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py flow/settings/platform.tcl
 # Clock report of the routed design, one corner a run
 CLOCK_REPORT_DB ?= $(FLOW_DIR)/final.odb
 CLOCK_REPORT_SCHEDULE ?= constraints/skew_schedule.tcl
+CLOCK_REPORT_USED ?=
 
 clock-report: $(FINAL_DEF)
 	@for corner in slow fast; do \
-	    START_DB=$(CLOCK_REPORT_DB) SKEW_SCHEDULE=$(CLOCK_REPORT_SCHEDULE) CORNERS=$$corner $(LAYOUT) scripts/clock_report.tcl \
+	    START_DB=$(CLOCK_REPORT_DB) SKEW_SCHEDULE=$(CLOCK_REPORT_SCHEDULE) USED_SPARES=$(CLOCK_REPORT_USED) CORNERS=$$corner \
+	        $(LAYOUT) scripts/clock_report.tcl \
 	        > $(FLOW_DIR)/clock_report_$$corner.log 2>&1; status=$$?; \
 	    awk '/^Figure at/ { table = 1 } table || /^clock report:/' $(FLOW_DIR)/clock_report_$$corner.log; \
 	    [ $$status -eq 0 ] || failed=1; \
@@ -280,6 +284,8 @@ signoff: $(FINAL_GDS)
 	done; \
 	echo "signoff: stepping A1 of the grade"; \
 	$(MAKE) --no-print-directory a1-signoff || status=1; \
+	echo "signoff: stepping A2 of the grade"; \
+	$(MAKE) --no-print-directory a2-signoff || status=1; \
 	exit $$status
 
 # The flow that CI runs on every landing. CI takes the 1.25 GHz grade through placement, because both
@@ -291,6 +297,7 @@ ci: grades-check steppings-check ci-verify
 	@$(MAKE) --no-print-directory ci-signoff GRADE=1125
 	@$(MAKE) --no-print-directory ci-bench GRADE=1250
 	@$(MAKE) --no-print-directory ci-a1-verify
+	@$(MAKE) --no-print-directory ci-a2-verify
 	@$(MAKE) --no-print-directory ci-layout GRADE=$(CI_GRADE)
 
 ci-layout: ci-flow equivalence early check-floorplan check-untimed ci-scan-shift

@@ -22,10 +22,11 @@ a1-signoff-function: a1-sources
 	done; \
 	exit $$status
 
-# The A1 checks that CI runs, as the A0 ones: every function check at 1.125 GHz, the bench at 1.25 GHz
+# The A1 checks that CI runs: the design and bench of both grades. The A1 patches are locked, so their
+# coverage and mutants run in the A1 sign-off alone.
 ci-a1-verify: a1-unit-tests
 	@start=$$(date +%s); \
-	signoff run signoff/mammoth_dfe_a1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/mammoth_dfe_a1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out $(A1_VERIFY_DIR)/ci_1125 || exit 1; \
 	signoff run signoff/mammoth_dfe_1250_a1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out $(A1_VERIFY_DIR)/ci_1250 || exit 1; \
