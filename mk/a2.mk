@@ -169,7 +169,7 @@ a2-change-report:
 	@echo "a2-change-report: endpoint tables in $(A2_FLOW_DIR)/reports/change_slow.tsv and change_fast.tsv"
 
 # Masks that differ between the A1 and A2 layouts
-a2-masks:
+a2-masks: $(A1_FINAL_GDS) $(A2_FINAL_GDS)
 	@klayout -zz -r scripts/mask_diff.py -rd before=$(A1_FLOW_DIR)/final.gds -rd after=$(A2_FLOW_DIR)/final.gds \
 	    -rd report=$(A2_FLOW_DIR)/reports/changed_masks.tsv > $(A2_FLOW_DIR)/masks.log 2>&1 \
 	    || { tail -20 $(A2_FLOW_DIR)/masks.log; exit 1; }
