@@ -4,7 +4,7 @@ source /opt/signoff/sdc.tcl
 
 set dec_inputs [get_ports dec_ready]
 set dec_outputs [get_ports {dec_valid dec_chan[*] dec_symbol[*] dec_seg_sync dec_field_sync dec_format}]
-set dec_budget [expr {$sdc_mode eq "shift" ? 4000 : 445}]
+set dec_budget [expr {$sdc_mode in {shift capture} ? 4000 : 445}]
 
 # Budget the bus against the mean register arrival
 set core_outside [at_mean_arrival core_clk]

@@ -4,7 +4,7 @@ source /opt/signoff/sdc.tcl
 
 set rx_inputs [get_ports {rx_valid rx_chan[*] rx_sample[*] rx_seg_sync rx_field_sync}]
 set rx_outputs [get_ports rx_ready]
-set rx_budget [expr {$sdc_mode eq "shift" ? 4000 : 2600}]
+set rx_budget [expr {$sdc_mode in {shift capture} ? 4000 : 2600}]
 
 # Budget the bus against the mean register arrival
 set fe_outside [at_mean_arrival fe_clk]

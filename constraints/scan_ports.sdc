@@ -23,7 +23,21 @@ foreach {clock chains} $scan_chains {
     set_output_delay {*}$outside -min 0 $chain_outputs
 }
 
-# Budget the scan enable on core_clk. Its paths into fe_clk and cfg_clk flops are crossings.
-set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max [expr {$scan_share * [get_property [get_clocks core_clk] period]}] [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+if {$sdc_mode ne "capture"} {
+    # Budget the scan enable on core_clk. Its paths into fe_clk and cfg_clk flops are crossings.
+    set core_outside [at_mean_arrival core_clk]
+    set_input_delay {*}$core_outside -max [expr {$scan_share * [get_property [get_clocks core_clk] period]}] [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+} else {
+    # Budget the scan enable on the tester's cycle. The tester clock takes the mean core_clk register
+    # arrival as its latency, early at the fastest corner loaded and late at the slowest, so that scan_en
+    # counts from the same point as in the layout flow.
+    set arrivals [lmap scene [sta::scenes] { mean_clock_arrival core_clk [$scene name] }]
+    if {[tcl::mathfunc::max {*}$arrivals] > 0} {
+        set_clock_latency -source -early [tcl::mathfunc::min {*}$arrivals] [get_clocks tester_clk]
+        set_clock_latency -source -late [tcl::mathfunc::max {*}$arrivals] [get_clocks tester_clk]
+    }
+    set budget [expr {$scan_share * [get_property [get_clocks tester_clk] period]}]
+    set_input_delay -clock tester_clk -max $budget [get_ports scan_en]
+    set_input_delay -clock tester_clk -min 0 [get_ports scan_en]
+}

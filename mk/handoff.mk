@@ -3,7 +3,8 @@
 HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(FLOW_DIR)/handoff
 HANDOFF_CONFIG := $(CONFIG)
-HANDOFF_MODES := func shift
+HANDOFF_MODES ?= func shift
+HANDOFF_EXTRA_MODES := constraints/atspeed.toml
 HANDOFF_CORNERS := slow typical fast
 
 # Abstract and netlists, parasitics, the constraints of each mode, then each corner's model in a
@@ -23,7 +24,7 @@ handoff: $(FINAL_GDS)
 	@for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF_WORK)/sdc_$$mode.log; \
 	    echo "handoff: $$mode constraints, log in $$log"; \
-	    python3 scripts/mode_sdc.py $(HANDOFF_CONFIG) $$mode > $(HANDOFF_WORK)/mode_$$mode.tcl || exit 1; \
+	    python3 scripts/mode_sdc.py $(HANDOFF_CONFIG) $$mode $(HANDOFF_EXTRA_MODES) > $(HANDOFF_WORK)/mode_$$mode.tcl || exit 1; \
 	    START_DB=$(FLOW_DIR)/final.odb SDC_FILES= CORNERS="$(HANDOFF_CORNERS)" MODE_SCRIPT=$(HANDOFF_WORK)/mode_$$mode.tcl \
 	        HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT) flow/handoff_sdc.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
@@ -62,6 +63,8 @@ handoff-check:
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_CHECK_WORK) HANDOFF_MODE=$$mode \
 	        openroad -no_init -threads $(THREADS) -exit scripts/handoff_check_timing.tcl > $$log 2>&1 \
 	        || { grep -E '^Error|\[ERROR' $$log; status=1; }; \
+	    sed -n '/^handoff-check: reading/,$$p' $$log > $$log.sdc; \
+	    $(CHECK_LOG) $$log.sdc || status=1; \
 	    grep '^handoff-check:' $$log; \
 	done; \
 	log=$(HANDOFF_CHECK_WORK)/gds.log; \

@@ -155,7 +155,9 @@ if {$stepping} {
     }
 }
 
-# Read the constraints and check that they time every endpoint, port and register
+# Read the constraints and check that they time every endpoint, port and register. The marker starts
+# the part of the log that the log check reads for names that match nothing.
+puts "handoff-check: reading $sdc_name"
 read_sdc $handoff_dir/$sdc_name
 with_output_to_variable report { check_setup -verbose }
 set kind ""
@@ -196,13 +198,47 @@ if {$stepping} {
     puts "handoff-check: $sdc_name, clocks [join $clocks {, }], $bounded_count asynchronous inputs and endpoints bounded by a path delay, $spare_count spare flip-flop clock pins held by a tie"
 }
 
-# Report the slack of each corner, which must not be negative
+# Report the slack of each corner, which must not be negative. The capture constraints give the tester
+# clock the fast corner's latency early and the slow corner's late, which is exact for hold at FF and
+# setup at SS alone, so only those two are judged in capture.
+set judged [expr {$mode eq "capture" ? {SS max FF min} : {SS {max min} TT {max min} FF {max min}}}]
 foreach corner $corners {
     set setup [sta::worst_slack -max -corner $corner]
     set hold [sta::worst_slack -min -corner $corner]
-    puts [format "handoff-check: %s at %s, setup slack %.1f ps, hold slack %.1f ps" $mode $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} {
+    set delays [expr {[dict exists $judged $corner] ? [dict get $judged $corner] : {}}]
+    set note [expr {[llength $delays] == 2 ? "" : [llength $delays] ? " (judged: [string map {max setup min hold} $delays])" : " (not judged)"}]
+    puts [format "handoff-check: %s at %s, setup slack %.1f ps, hold slack %.1f ps%s" $mode $corner $setup $hold $note]
+    if {("max" in $delays && $setup < 0) || ("min" in $delays && $hold < 0)} {
         fault "negative slack in $mode at $corner"
+    }
+}
+
+# Report the scan enable's paths into each domain in capture, where the tester switches it around the
+# capture edge on its own cycle
+if {$mode eq "capture"} {
+    foreach clock {core_clk fe_clk cfg_clk} {
+        foreach corner $corners {
+            set found {}
+            foreach delay {max min} {
+                set path [lindex [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $delay \
+                    -corner $corner -group_path_count 1] 0]
+                if {$path eq ""} {
+                    fault "no scan_en path into $clock at $corner ($delay)"
+                    continue
+                }
+                set slack [get_property $path slack]
+                set launch [get_name [get_property $path startpoint_clock]]
+                if {$launch ne "tester_clk"} {
+                    fault "scan_en into $clock at $corner is launched by $launch"
+                }
+                if {$slack < 0 && [dict exists $judged $corner] && $delay in [dict get $judged $corner]} {
+                    fault "scan_en into $clock at $corner misses by $slack ps ($delay)"
+                }
+                lappend found [format "%s slack %.1f ps at %s" [dict get {max setup min hold} $delay] $slack \
+                    [get_full_name [get_property $path endpoint]]]
+            }
+            puts "handoff-check: capture scan_en into $clock at $corner, [join $found {, }]"
+        }
     }
 }
 

@@ -1,4 +1,4 @@
-include = "signoff/mammoth_dfe_1250_a2.limits.toml"
+include = ["signoff/mammoth_dfe_1250_a2.limits.toml", "signoff/capture.limits.toml"]
 design = "design_1250_a2.json"
 
 # Layout folder, which -D flow=FOLDER moves to another build
@@ -40,6 +40,23 @@ sdc = [
     "constraints/crossings.sdc",
 ]
 vars = { sdc_mode = "shift", DESIGN_DESCRIPTION = "design_1250_a2.json" }
+
+# Scan capture at 100 MHz on every clock, with scan_en free so that its switch around the capture edge
+# is timed with the shift and capture paths
+[[mode]]
+name = "capture"
+corners = ["SS", "FF"]
+sdc = [
+    "constraints/clocks.sdc",
+    "constraints/environment.sdc",
+    "constraints/rx_bus.sdc",
+    "constraints/dec_bus.sdc",
+    "constraints/reg_port.sdc",
+    "constraints/scan_ports.sdc",
+    "constraints/resets.sdc",
+    "constraints/crossings.sdc",
+]
+vars = { sdc_mode = "capture", DESIGN_DESCRIPTION = "design_1250_a2.json" }
 
 # Scan ports in functional mode, where the chains carry no data: 40% of the core_clk period
 [[timing.port]]
