@@ -32,7 +32,14 @@ if {$sdc_mode ne "capture"} {
     # Budget the scan enable on the tester's cycle. The tester clock takes the mean core_clk register
     # arrival as its latency, early at the fastest corner loaded and late at the slowest, so that scan_en
     # counts from the same point as in the layout flow.
-    set arrivals [lmap scene [sta::scenes] { mean_clock_arrival core_clk [$scene name] }]
+    set arrivals {}
+    foreach scene [sta::scenes] {
+        # Take the corner's name from the layout tool's scene object, or as given by the timer
+        if {[catch {$scene name} corner]} {
+            set corner $scene
+        }
+        lappend arrivals [mean_clock_arrival core_clk $corner]
+    }
     if {[tcl::mathfunc::max {*}$arrivals] > 0} {
         set_clock_latency -source -early [tcl::mathfunc::min {*}$arrivals] [get_clocks tester_clk]
         set_clock_latency -source -late [tcl::mathfunc::max {*}$arrivals] [get_clocks tester_clk]
