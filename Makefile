@@ -50,6 +50,8 @@ include mk/a1_checks.mk
 include mk/a2.mk
 include mk/a2_unit.mk
 include mk/a2_verify.mk
+include mk/a2_test.mk
+include mk/patterns.mk
 
 export FLOW_DIR THREADS DESIGN_DESCRIPTION GRADE
 export SDC_FILES := $(LAYOUT_SDC)
@@ -300,7 +302,7 @@ ci: grades-check steppings-check ci-verify
 	@$(MAKE) --no-print-directory ci-a2-verify
 	@$(MAKE) --no-print-directory ci-layout GRADE=$(CI_GRADE)
 
-ci-layout: ci-flow equivalence early check-floorplan check-untimed ci-scan-shift
+ci-layout: ci-flow equivalence early check-floorplan check-untimed ci-scan-shift ci-patterns
 
 ci-flow: place
 	@echo "ci-flow: passed, setup at SS in $(FLOW_DIR)/reports/place_setup.rpt"

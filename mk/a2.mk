@@ -88,11 +88,16 @@ A2_CHECKS = $(MAKE) --no-print-directory A1_FLOW_DIR=$(A2_FLOW_DIR) A1_USED_SPAR
     A1_HANDOFF_DIR=$(A2_HANDOFF_DIR) STEPPING_FAULT_CASES="--cases tests/cases/a2_spare_faults"
 
 a2-handoff: a2-layout
-	@$(A2_SUBMAKE) handoff HANDOFF_DIR=$(A2_HANDOFF_DIR)
+	@$(A2_SUBMAKE) handoff HANDOFF_DIR=$(A2_HANDOFF_DIR) HANDOFF_MODES="$(A2_HANDOFF_MODES)"
 	@cp $(A2_USED_SPARES) $(A2_HANDOFF_DIR)/used_spares.tsv
+	@$(MAKE) --no-print-directory a2-test-handoff
 
 a2-handoff-check:
-	@HANDOFF_USED_SPARES=$(A2_USED_SPARES) $(A2_SUBMAKE) handoff-check HANDOFF_DIR=$(A2_HANDOFF_DIR)
+	@status=0; \
+	HANDOFF_USED_SPARES=$(A2_USED_SPARES) $(A2_SUBMAKE) handoff-check HANDOFF_DIR=$(A2_HANDOFF_DIR) \
+	    HANDOFF_MODES="$(A2_HANDOFF_MODES)" || status=1; \
+	$(MAKE) --no-print-directory a2-test-handoff-check || status=1; \
+	exit $$status
 
 a2-clock-report:
 	@$(A2_SUBMAKE) clock-report CLOCK_REPORT_USED=$(A2_USED_SPARES)
@@ -134,7 +139,7 @@ a2-signoff: a2-layout
 	@status=0; \
 	signoff run $(A2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in a2-scan-shift a2-four-state-netlist a2-clock-report a2-check-v0 a2-check-floorplan a2-check-untimed \
-	    a2-spare-report a2-handoff a2-change-report a2-masks; do \
+	    a2-spare-report a2-handoff a2-change-report a2-masks a2-unknowns a2-patterns a2-patterns-faults a2-handoff-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "a2-signoff: make $$check failed"; status=1; }; \
 	done; \
 	exit $$status
