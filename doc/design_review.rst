@@ -689,3 +689,113 @@ of release 1.4 (run 25) record the runs that cover these findings.
        kept. The cut ends are counted against the held layers.
      - The A2 testbench, which reads ``0x0001`` as lanes and revision 2, and
        the sign-off's frozen check with M5 to M7 and V4 to V6 held
+
+Eighth review: scan capture on stepping A2
+------------------------------------------
+
+The plan for scan capture on stepping A2 was reviewed by one reader who had
+no part in it, from the requirements, the plan with its section on scan
+capture, the released constraints, the A2 configuration and limits, the
+integration notes, the memory wrappers and model, the scan scripts and the
+records of release 1.4. Five findings held. Findings 33 and 35 are serious,
+because the first left a required failure that could never come and the
+second left the switch of ``scan_en`` untimed. Findings 34, 36 and 37 are
+moderate. The plan is fixed. The reader found these parts sound: in capture
+the inferred gates follow their enables and the macro gates are held open,
+holding the resets inactive works because every synchronizer flop is a scan
+flop, pulsing one domain a capture keeps the crossings static, the macros'
+read data are the only sources of unknowns, limits scoped by ``modes`` bind
+by their first match, and no layout change is needed, since hold within a
+domain in capture is that of functional mode. The review ran no timing or
+simulation. The capture record (run 26) and the release run of release 1.5
+(run 27) record the runs that cover these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - ``test_mode`` reaches only the nine macro clock gates, and the
+       equalizer leaves it unused. The register-file model reads and writes
+       only when ``ren`` or ``wen`` is 1, so a gate that follows
+       ``ren | wen`` clocks the same accesses as an open one. With
+       ``test_mode`` at 0 every unloaded bit is unchanged, and the required
+       failure of the pattern simulation never comes. The integration notes
+       tied ``test_mode`` to shift for the wrong reason.
+     - serious
+     - The pattern simulation's third faulty case holds ``scan_en`` at 1
+       through capture. ``tests/patterns/check_procedure.py`` compares the
+       procedure's ``test_mode`` and capture ``scan_en`` with the case
+       values of the capture and at-speed SDCs and fails on ``test_mode`` at
+       0. The integration notes say that ``test_mode`` opens the macro gates
+       for a chip's memory test and changes nothing that a pattern sees.
+     - ``make a2-patterns-faults`` in both grades and ``make ci-patterns``,
+       in which the simulation fails with ``scan_en`` held at 1 and the
+       procedure check fails on ``test_mode`` at 0
+   * - 34
+     - A table of length, polarity at ``scan_out`` and the first and last
+       flop cannot place the bits of a 961-flop chain, because each SDFH
+       inverts and repair inverters sit between some flops. The simulation
+       would have to read the tracer's own output, so the handed-off table
+       would not be the one checked by use, and a swap could only be found
+       at the ends.
+     - moderate
+     - The chain tracer writes a chain file with every scan cell of each
+       chain in order from ``scan_in``, its inversion and the chain's clock.
+       Both simulations and the faulty copies read that file, and the
+       hand-off read-back compares it with a fresh trace.
+     - ``make a2-patterns-faults``, which fails with two cells swapped in
+       the middle of a chain and with one inversion flipped, and the chain
+       file read-back of ``make a2-handoff-check`` with its five faulty
+       copies
+   * - 35
+     - With ``scan_en`` a case constant in every sign-off mode, ``capture``
+       would differ from ``func`` only in longer periods, looser budgets and
+       ``test_mode``, and its hold at FF would be that of ``func``.
+       ``atspeed`` is ``func`` less nine gating checks. The one event that
+       capture adds, ``scan_en`` falling before the capture edge and rising
+       after it at about 6,700 SE pins and the inferred gates' enables, is
+       timed in no sign-off mode, and two more modes would lengthen an A2
+       sign-off that already ran long.
+     - serious
+     - ``capture`` leaves ``scan_en`` free with its 4.0 ns budget, so that
+       it times shift, capture and the switch together. The budget stands on
+       a virtual tester clock with the mean ``core_clk`` arrival as its
+       latency. A budget on each domain's own clock was tried first, and the
+       sign-off's crossing rule rejected the false paths that it needs
+       between domains (run 26). ``atspeed`` is handed off as an SDC and
+       read back, with the argument that functional mode's sign-off covers
+       its paths, and is not a sign-off mode.
+     - The sign-off's ``capture`` mode at SS and FF on both A2 layouts in
+       the release run, and the setup and hold of the ``scan_en`` paths into
+       each domain, reported by the hand-off read-back, in run 26 and run 27
+   * - 36
+     - ``fe_clk`` comes from the front end's timing recovery and ``cfg_clk``
+       from the register fabric, and only ``core_clk`` is given the chip's
+       clock controller. A tester cycle of 10 ns gives one pulse a cycle, so
+       an ``fe_clk`` launch and capture come 10 ns apart, and an ``atspeed``
+       SDC with ``fe_clk`` at 5.807 ns would time an interval that no
+       pattern applies.
+     - moderate
+     - At-speed capture applies to ``core_clk`` alone, and the ``fe_clk``
+       and ``cfg_clk`` domains are tested at 10 ns in ``capture``. The
+       integration notes say so.
+     - The ``atspeed`` SDC read back by ``make a2-handoff-check`` with
+       ``fe_clk`` and ``cfg_clk`` at 10 ns, and the integration notes'
+       section Scan test of stepping A2
+   * - 37
+     - Every entry of the locked A2 limits carries ``modes``, so no locked
+       entry binds a mode named ``capture``. Limits written in the A2
+       configurations would bind first, and a later edit to a 9 ns budget
+       with a matching SDC would pass both the timing and the lock checks.
+     - moderate
+     - The capture clock and port limits stand in the locked file
+       ``signoff/capture.limits.toml``, which both A2 configurations include
+       after their own limits.
+     - ``signoff lock`` and the ``sdc`` check of both A2 configurations in
+       the release run

@@ -46,6 +46,12 @@ File                                Contents                                    
 ``mammoth_dfe_FF.spef``             parasitics at FF                                   timer
 ``mammoth_dfe_func.sdc``            functional constraints                             timer
 ``mammoth_dfe_shift.sdc``           scan shift constraints                             timer
+``mammoth_dfe_capture.sdc``         at A2, scan capture constraints                    timer
+``mammoth_dfe_atspeed.sdc``         at A2, at-speed capture constraints                timer
+``mammoth_dfe_chains.txt``          at A2, every scan cell of each chain from          pattern generator
+                                    ``scan_in``, with its inversion and clock
+``mammoth_dfe.stil``                at A2, the test procedure in STIL (IEEE 1450)      pattern generator,
+                                                                                       tester
 ``used_spares.tsv``                 at A1 and A2, the spare cells that the stepping    a later metal-only
                                     uses, with their connections                       change
 ``README.rst``                      this document                                      you
@@ -129,6 +135,16 @@ which is how sign-off counts them. You therefore read the SDC with
 The input drivers name only the cell (``BUFx4_ASAP7_75t_L``) and not its
 library, so that the same file reads at any corner.
 
+At A2 the views add the constraints of scan capture and of at-speed capture,
+which the integration notes explain (Scan test of stepping A2). The capture
+SDC runs every clock at 10 ns and budgets the free ``scan_en`` on a virtual
+clock ``tester_clk``. That clock's latency is the mean ``core_clk`` register
+arrival, given as the FF arrival early and the SS arrival late, because one
+file serves all three corners. The capture SDC is therefore exact for setup
+at SS and hold at FF, the two checks of the mode, and pessimistic at the
+others. The at-speed SDC is functional mode's with ``test_mode`` at 1 and
+``fe_clk`` and ``cfg_clk`` at 10 ns.
+
 In scan shift, ``test_mode`` holds every clock gate's SE at 1. The kit's
 clock gates put a ``when`` condition on ENA and SE on their CLK to GCLK arc,
 and OpenSTA then passes no edge through them, which leaves the registers
@@ -192,4 +208,9 @@ of that domain.
 ``make a1-handoff-check`` and ``make a2-handoff-check`` check a stepping's
 views in the same way. Among the register clocks that a tie holds, they
 accept only those of the spare flip-flops that the stepping's table leaves
-free.
+free. At A2 the capture and at-speed SDCs are read back as well, the capture
+SDC judged for setup at SS and hold at FF, with the worst ``scan_en`` paths
+into each domain reported. The chain file is compared with a fresh trace of
+``mammoth_dfe.v`` and with five faulty copies, which must fail, and the
+procedure's ``test_mode`` and capture ``scan_en`` are compared with the case
+values of the two SDCs.

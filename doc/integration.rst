@@ -298,9 +298,11 @@ Chain Clock        Flops ``scan_in`` pin   ``scan_out`` pin   At ``scan_out``
 
 To shift, you run all three clocks at 100 MHz, set ``scan_en`` and
 ``test_mode`` to 1, and hold the three resets at 1. ``scan_en`` selects the
-scan input of every flop and opens the clock gates that synthesis inferred.
-``test_mode`` opens the nine clock gates of the register-file macros. Both are
-needed, because a flop behind a closed gate misses shift clocks. In
+scan input of every flop and opens the clock gates that synthesis inferred, so
+that no flop misses a shift clock. ``test_mode`` opens the nine clock gates of
+the register-file macros, for a chip's memory test. No macro is on a chain,
+so shift and capture do not need it, and with the register-file model it
+changes nothing that a pattern sees (Scan test of stepping A2). In
 functional mode you tie ``scan_en``, ``test_mode`` and ``scan_in`` to 0 and
 can leave ``scan_out`` open.
 
@@ -467,6 +469,67 @@ their ``used_spares.tsv`` lists the spares of A1 and A2. Take the views of
 your grade and stepping. The spares left for a later change are given in the
 A2 spare reports (``runs/spare_report_a2.rst`` and
 ``runs/spare_report_1250_a2.rst``).
+
+Scan test of stepping A2
+------------------------
+
+Release 1.5 gives you what your test team needs to generate patterns for
+stepping A2 of either grade: the constraints of capture and of at-speed
+capture, the chain file, the test procedure and the list of registers that
+capture unknowns. The layouts are those of release 1.4. The files lie beside
+the other A2 hand-off views:
+
+=============================== ==============================================================
+File                            Content
+=============================== ==============================================================
+``mammoth_dfe_capture.sdc``     capture at 10 ns on every clock, ``scan_en`` free
+``mammoth_dfe_atspeed.sdc``     launch-on-capture on ``core_clk`` at the grade's period
+``mammoth_dfe_chains.txt``      every scan cell of each chain from ``scan_in``, with its
+                                inversion and clock
+``mammoth_dfe.stil``            the test procedure in STIL (IEEE 1450)
+=============================== ==============================================================
+
+In test you hold ``test_mode`` at 1 and the three resets at 1. You shift as
+in Scan, with ``scan_en`` at 1 and all three clocks at 100 MHz. For a capture
+you set ``scan_en`` to 0 and pulse the clock of exactly one domain once, and
+every scan flop of that domain takes its D pin. The synchronizer flops are
+scan flops, so a pattern still sets each domain's reset level. The three
+clocks are asynchronous in test as in functional mode, and the crossings are
+timed only to their functional bound, with no hold check. Your pattern
+generator must therefore never pulse two domains in one capture, and the
+procedure has one capture procedure for each domain.
+
+At-speed capture applies to ``core_clk`` alone. The chip's clock controller
+gives two ``core_clk`` pulses at the grade's period (888.8 ps or 800 ps), and
+``mammoth_dfe_atspeed.sdc`` times them, with ``fe_clk`` and ``cfg_clk`` at
+10 ns. ``fe_clk`` comes from the front end's timing recovery and ``cfg_clk``
+from the register fabric, and neither has a controller, so their domains are
+tested at 10 ns only. The at-speed constraints are those of functional mode
+with ``test_mode`` at 1 and the two slower clocks at 10 ns. Functional mode's
+sign-off times every one of their paths under the same or a tighter budget,
+and ``test_mode`` only holds the macro gates open, so the at-speed SDC is
+read back but not signed off as a mode of its own.
+
+Capture is signed off in the mode ``capture`` at SS and FF with the
+mission's uncertainty and the shift budget of 4.0 ns on every port, under the
+specification's limits of ``signoff/capture.limits.toml``. ``scan_en`` is
+free in it and budgeted on a virtual clock ``tester_clk`` of 10 ns, whose
+latency is the mean ``core_clk`` register arrival. You must therefore change
+``scan_en`` at the block's pin no earlier than that arrival after a capture
+edge of any domain (131 ps at FF and 218 ps at SS in the 1.125 GHz A2 sign-off
+of run 26), and at most 4.0 ns after the tester's cycle starts. The SDC holds
+all three corners, so it gives the FF arrival as the early latency and the SS
+arrival as the late one.
+
+The nine macros are clocked in every capture, and their read data depend on
+contents that no pattern sets. Treat every macro read bit as unknown. The
+registers whose D cone holds a read bit are listed below from the
+1.125 GHz A2 netlist. The 1.25 GHz A2 netlist gives the same registers
+(``doc/generated/macro_unknowns_1250_a2.rst``). No clock gate has a read bit
+in its enable cone.
+
+.. include:: generated/macro_unknowns_a2.rst
+   :start-after: followed by the number of registers it stands for.
 
 Erratum of A0 and A1: flush race
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1245,6 +1245,130 @@ Target                          Result
                                 1.125 GHz, the bench at 1.25 GHz and the evidence of both grades
 =============================== ====================================================================
 
+Scan capture on stepping A2
+---------------------------
+
+Release 1.5 gives the test team the capture constraints, the chains and the
+test procedure of stepping A2 in both grades, which is the stepping to build.
+No layout changes. The A0, A1 and A2 final DEFs of both grades are those of
+release 1.4, byte for byte.
+
+Test states
+~~~~~~~~~~~
+
+=============================== ============== ======================== ==================================
+Item                            Shift          Capture                  At-speed capture
+=============================== ============== ======================== ==================================
+``test_mode``                   1              1                        1
+``scan_en``                     1              0 in the capture cycle   0
+``core_rst_n``, ``fe_rst_n``,   1 (inactive)   1 (inactive)             1 (inactive)
+``cfg_rst_n``
+``core_clk``                    10 ns          10 ns                    two pulses at the grade's period
+                                                                        from the chip's clock controller
+``fe_clk``, ``cfg_clk``         10 ns          10 ns                    10 ns
+Domains pulsed in one capture   all three      exactly one              ``core_clk`` alone
+Port budgets                    4.0 ns         4.0 ns                   functional
+Sign-off mode                   ``shift``      ``capture``, SS and FF   none, handed off as an SDC
+=============================== ============== ======================== ==================================
+
+With ``scan_en`` at 0 every scan flop takes its D pin, and the clock gates
+that synthesis inferred follow their functional enables. The resets are held
+inactive at their pins. Every synchronizer flop is a scan flop, so a pattern
+still sets each domain's reset level through the chains.
+
+``test_mode`` reaches only the nine macro clock gates and holds them open.
+The register-file model reads and writes only when ``ren`` or ``wen`` is 1,
+so a gate that follows ``ren | wen`` and an open gate clock the same accesses,
+and ``test_mode`` changes nothing that a pattern sees. It is kept for a
+chip's memory test. Neither shift nor capture needs it, because no macro is
+on a chain.
+
+The three clocks stay asynchronous in test. The crossings keep the bound of
+functional mode and no hold check, and the test procedure pulses one domain
+in each capture, so no path is launched by one domain and captured by another
+in the same capture. This is a rule for the chip's pattern generation.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+Capture is signed off in the mode ``capture`` at SS and FF. Each of
+``core_clk``, ``fe_clk`` and ``cfg_clk`` runs at 10 ns from its own port,
+``test_mode`` is 1, the uncertainty is the mission's (27 ps for setup and
+8 ps for hold), and every port has the shift budget of 4.0 ns. ``scan_en`` is
+left free, so the mode times the shift paths, the capture paths and the
+switch of ``scan_en`` between the last shift edge and the capture edge
+together. That switch reaches the SE pins of all 6,721 scan flops and the
+enables of the inferred clock gates in all three domains.
+
+The tester switches ``scan_en`` on its own cycle, so ``scan_en`` is budgeted
+on a virtual clock ``tester_clk`` of 10 ns (4.0 ns at most and 0 at least),
+which is timed with each domain. A budget on each domain's clock would make
+every path from one domain's budget into another domain's pins a crossing,
+and the crossing bound of one ``core_clk`` period cannot hold a 4.0 ns input.
+The virtual clock takes the mean ``core_clk`` register arrival as its source
+latency, so ``scan_en`` counts from the same point as the layout flow, which
+repaired its hold against ``core_clk``. The ``fe_clk`` and ``cfg_clk``
+registers arrive 68 to 126 ps before the ``core_clk`` mean, so their ``scan_en``
+hold is checked against a later launch than their own mean arrival would
+give. The chip must therefore hold ``scan_en`` steady for the mean
+``core_clk`` arrival after the ``fe_clk`` or ``cfg_clk`` capture edge at the
+block's pins. The sign-off reads each corner alone and takes that corner's
+mean. The stand-alone SDC holds all three corners, so it gives the fast
+corner's mean as the early latency and the slow corner's as the late one,
+which is exact for hold at FF and setup at SS, the two checks that the mode
+is for.
+
+Every setup path of ``capture`` has more than eleven times the functional
+period, so hold at FF is the figure that matters. The limits of ``capture``
+are the specification's and stand in the locked file
+``signoff/capture.limits.toml``, which both A2 configurations include after
+their own limits. The A0 and A1 configurations are unchanged.
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+At-speed capture (launch on capture, for transition faults) applies to
+``core_clk`` alone, whose two pulses at the grade's period come from the
+chip's clock controller. ``fe_clk`` is recovered in the front end and
+``cfg_clk`` comes from the register fabric, and neither has a controller, so
+their domains are tested at 10 ns in ``capture``. The at-speed constraints
+(``constraints/atspeed.toml``) are those of functional mode with
+``test_mode`` at 1 and ``fe_clk`` and ``cfg_clk`` at 10 ns. Every path they
+time is timed by functional mode under the same or a tighter budget. The
+``core_clk`` period, the port budgets in ns, the crossing bound and the
+uncertainty are the same, ``fe_clk`` and ``cfg_clk`` are slower, and hold
+does not depend on the period. ``test_mode`` at 1 only holds the nine macro
+gates open, which removes their gating checks and adds no path. The at-speed
+SDC is therefore handed off and read back but not signed off as a mode of its
+own.
+
+Unknowns
+~~~~~~~~
+
+The macros are clocked in every capture cycle, and their read data depend on
+contents that no pattern sets, so each read bit is a source of unknowns for
+the pattern generator. ``scripts/macro_unknowns.py`` counts, from each grade's
+A2 final netlist, the registers whose D cone holds a read bit, by macro, and
+the clock gates whose enable does. Both grades give 631 registers and no
+clock gate. The tables are generated into
+``doc/generated/macro_unknowns_a2.rst`` and
+``doc/generated/macro_unknowns_1250_a2.rst``, and ``make a2-unknowns`` fails
+when the A2 netlist gives another table.
+
+Chain file and test procedure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain file ``mammoth_dfe_chains.txt`` lists every scan cell of each chain
+in order from ``scan_in``, with its inversion from ``scan_in`` and the chain's
+clock. The chain tracer writes it from the grade's A2 final netlist
+(``make a2-chain-file``), and ``tests/scan/README.rst`` gives its format and
+the bit arithmetic of a load and an unload. The test procedure
+``mammoth_dfe.stil`` is written in STIL (IEEE 1450) by
+``scripts/write_stil.py`` from the chain file and the grade's period
+(``make a2-stil``). It gives the signals and their values in test, the scan
+structures, the shift procedure, one capture procedure for each domain, and
+the timing of a 100 MHz tester cycle.
+
 RTL freeze
 ----------
 
