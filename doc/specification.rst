@@ -1369,6 +1369,52 @@ the bit arithmetic of a load and an unload. The test procedure
 structures, the shift procedure, one capture procedure for each domain, and
 the timing of a 100 MHz tester cycle.
 
+Verification of capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain file and the procedure are checked by use. The pattern simulation
+(``tests/patterns/``) runs the grade's A2 final netlist in four-state logic
+from X. It loads a chain test and random patterns (24 in ``make signoff``)
+through ``scan_in`` with the values that the procedure's ``load_unload``
+gives, applies one capture procedure, rotating among the three domains with
+more ``core_clk`` captures, and unloads at ``scan_out`` while the next pattern
+loads. A second run of the same netlist sets each flop directly from the
+pattern through the chain file's order and inversions, pulses the same clock
+with the capture values of the specification, and writes the expected
+responses. Every unloaded bit is compared, and a bit whose expected value is
+unknown is masked and counted. The simulation must fail on a chain file with
+two cells swapped in the middle of a chain, on one with a cell's inversion
+flipped, and on a procedure that holds ``scan_en`` at 1 through capture. The
+procedure check compares the procedure's ``test_mode`` in test and
+``scan_en`` in each capture with the case values of the capture and at-speed
+SDCs, and must fail on a procedure with ``test_mode`` at 0. No pattern
+generator or fault simulator is on this machine, so fault coverage is not
+measured.
+
+=============================== ====================================================================
+Target                          Result
+=============================== ====================================================================
+``make a2-chain-file``          the chain file of the grade's A2 netlist in ``build/test_a2/``
+                                (``build/test_1250_a2/``)
+``make a2-stil``                the test procedure beside it
+``make a2-unknowns``            the registers behind macro read data, which must equal
+                                ``doc/generated/macro_unknowns_a2.rst`` (``_1250_a2.rst``), renewed
+                                by ``make a2-unknowns-record``
+``make a2-patterns``            the pattern simulation of the A2 netlist
+``make a2-patterns-faults``     the pattern simulation and the procedure check as built and on
+                                the faulty chain files and procedures
+``make a2-handoff``             the A2 views with the capture and at-speed SDCs, the chain file
+                                and the procedure
+``make a2-handoff-check``       the read-back of every A2 view, with the chain file against a
+                                fresh trace of the hand-off netlist and five faulty copies
+``make ci-patterns``            the chain file, procedure, SDCs, pattern simulation and faulty
+                                cases of the placed netlist, which ``make ci`` runs for the
+                                1.25 GHz grade with 6 patterns
+=============================== ====================================================================
+
+``make a2-signoff`` runs these after the A2 sign-off and the checks of
+release 1.4, so ``make signoff`` of a grade covers them.
+
 RTL freeze
 ----------
 
