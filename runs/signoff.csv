@@ -45,15 +45,15 @@ mammoth_dfe_1250_a2,bench_symbol_rate_msps,52.082
 mammoth_dfe_1250_a2,cell_area_um2,5216.36
 mammoth_dfe_1250_a2,core_area_um2,14172.7
 mammoth_dfe_1250_a2,die_area_um2,15043.1
-mammoth_dfe_1250_a2,excepted_endpoints,1740
-mammoth_dfe_1250_a2,exceptions,8
+mammoth_dfe_1250_a2,excepted_endpoints,2610
+mammoth_dfe_1250_a2,exceptions,9
 mammoth_dfe_1250_a2,hold_slack_ns,0.009292
 mammoth_dfe_1250_a2,max_delays_ns,0.8
 mammoth_dfe_1250_a2,period_ns,0.8
 mammoth_dfe_1250_a2,power_mw,58.8339
 mammoth_dfe_1250_a2,setup_slack_ns,0.032409
 mammoth_dfe_1250_a2,synth_cells,27565
-mammoth_dfe_1250_a2,timed_endpoints,30300
+mammoth_dfe_1250_a2,timed_endpoints,52751
 mammoth_dfe_1250_a2,wire_length_um,195709
 mammoth_dfe_a1,bench_symbol_rate_msps,46.868
 mammoth_dfe_a1,cell_area_um2,5098.67
@@ -73,13 +73,13 @@ mammoth_dfe_a2,bench_symbol_rate_msps,46.868
 mammoth_dfe_a2,cell_area_um2,5098.67
 mammoth_dfe_a2,core_area_um2,14172.7
 mammoth_dfe_a2,die_area_um2,15043.1
-mammoth_dfe_a2,excepted_endpoints,1740
-mammoth_dfe_a2,exceptions,8
+mammoth_dfe_a2,excepted_endpoints,2610
+mammoth_dfe_a2,exceptions,9
 mammoth_dfe_a2,hold_slack_ns,0.005608
 mammoth_dfe_a2,max_delays_ns,0.8888
 mammoth_dfe_a2,period_ns,0.8888
 mammoth_dfe_a2,power_mw,55.4466
 mammoth_dfe_a2,setup_slack_ns,0.046786
 mammoth_dfe_a2,synth_cells,27066
-mammoth_dfe_a2,timed_endpoints,30292
+mammoth_dfe_a2,timed_endpoints,52735
 mammoth_dfe_a2,wire_length_um,190037

@@ -85,7 +85,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fe_rst_n", "cfg_rst_n"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "asynchronous reset pins, synchronized in u_core_reset, u_fe_reset and u_cfg_reset"
 
 # Gray pointers, handshakes and reset levels between the domains
