@@ -35,15 +35,16 @@ Time inside the block for the     443.8 ps                355 ps
 ``dec_`` bus (period less 445 ps)
 Scan ports' functional budget     355.5 ps                320 ps
 Crossing and reset bounds         888.8 ps                800 ps
-SLVT instances                    7.6%                    19.9%
-Power on the workload, TT         55.6 mW                 59.1 mW
-(estimate)
+SLVT instances (run 21)           8.5%                    16.3%
+Power on the workload, TT         55.4 mW                 58.8 mW
+(estimate, run 21)
 Hand-off views                    ``build/handoff/``      ``build/handoff_1250/``
 Hand-off views of stepping A1     ``build/handoff_a1/``   ``build/handoff_1250_a1/``
 Hand-off views of stepping A2     ``build/handoff_a2/``   ``build/handoff_1250_a2/``
 Sign-off configuration            ``mammoth_dfe``         ``mammoth_dfe_1250``
 Sign-off configuration of A1      ``mammoth_dfe_a1``      ``mammoth_dfe_1250_a1``
 Sign-off configuration of A2      ``mammoth_dfe_a2``      ``mammoth_dfe_1250_a2``
+At-speed capture, ``core_clk``    888.8 ps                800 ps
 ================================= ======================= =======================
 
 Each grade has its own layout, so its cells, wires, chains and parasitics
@@ -261,7 +262,9 @@ In run 21 the worst is a feedforward lane sum into the first adder-tree stage
 
 The reset pins have no clock. Inside the block each reaches its synchronizer
 within one ``core_clk`` period. ``test_mode`` is held at 0 in functional mode
-and at 1 in scan shift, and has no budget.
+and at 1 in scan shift and capture, and has no budget. In capture at A2
+``scan_en`` has the 4.0 ns budget of test on the tester's cycle (Scan test of
+stepping A2).
 
 Every input, the clocks included, is timed with the drive of a
 ``BUFx4_ASAP7_75t_L``, and every output with a load of 10 fF. Each port
@@ -584,8 +587,11 @@ the following are estimates or unchecked:
 * DRC and LVS see each macro as its LEF abstract. The block's GDS keeps the
   macros as abstracts too, so their layouts must be merged at the chip level.
 
-Shift timing and the shift simulation were run. Capture with ``test_mode`` at
-1 was not timed in any mode, and no test patterns exist.
+Shift and capture are timed, and the chain file and the test procedure are
+checked by a pattern simulation in four states (Scan test of stepping A2).
+No pattern generator or fault simulator was run, so the fault coverage of the
+block is not known, and the capture and at-speed constraints exist for
+stepping A2 alone.
 
 Hand-off views
 --------------

@@ -36,8 +36,8 @@ Port                Dir    Clock     Function
 ``reg_wdata[31:0]`` in     cfg_clk   write data
 ``reg_ack``         out    cfg_clk   one-cycle acknowledge (registered)
 ``reg_rdata[31:0]`` out    cfg_clk   read data, valid with ``reg_ack``
-``scan_en``         in               scan shift enable
-``test_mode``       in               test mode, clock gates open
+``scan_en``         in               scan shift enable, 0 in a capture
+``test_mode``       in               test mode, holds the nine macro clock gates open
 ``scan_in[7:0]``    in               scan chain inputs
 ``scan_out[7:0]``   out              scan chain outputs
 =================== ====== ========= ============================================================
