@@ -100,7 +100,8 @@ On both A2 final netlists:
   each coefficient bank, 66 for ``u_trellis_surv``, 61 for ``u_path_metric`` and 40 for
   ``u_sample_hist``), and no clock gate has a read bit in its enable cone.
 * The pattern simulation with the chain test and 24 patterns compared 160,676 bits and masked 7,349
-  at 1.125 GHz, with no miss. All masked bits lie on ``core_clk`` chains. The faulty cases failed as
+  at 1.125 GHz, and 160,099 and 7,926 at 1.25 GHz, with no miss. All masked bits lie on ``core_clk``
+  chains. The faulty cases failed as
   they must: two swapped cells (30 bits), a flipped inversion (32 bits), ``scan_en`` held at 1 in
   capture (every chain), and the procedure check with ``test_mode`` at 0.
 * The capture and at-speed SDCs read back with no unmatched name and no unconstrained endpoint.
