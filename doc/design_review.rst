@@ -15,7 +15,9 @@ in the sixth review passed in run 22 and in the release run of release 1.3,
 run 23 on commit ``f03066d``, for both grades, and the A1 unit testbench in
 ``make ci``. The checks and runs named in the seventh review are those of the
 A2 record, run 24, of the release run of release 1.4, run 25, and of the A2
-checks in ``make ci``.
+checks in ``make ci``. Those named in the eighth review passed in the capture
+record, run 26, and in the release run of release 1.5, run 27 on commit
+``0fe921f``, for both grades, and ``make ci-patterns`` runs in ``make ci``.
 
 First review
 ------------
