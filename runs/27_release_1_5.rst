@@ -89,7 +89,13 @@ CI
 --
 
 ``.ci/run`` ran alone on the machine with an empty ``HOME`` on a clean clone of ``ca63ed1``, which
-holds every flow input of ``0fe921f`` and changes only documents.
+holds every flow input of ``0fe921f`` and changes only documents, and passed::
+
+    PATTERN FAULTS PASS: 7 cases
+    ci: synth, floorplan and place ran, and make ci passed in 1868 s
+
+That is 31 minutes, over the aim of about 25. ``make ci-patterns`` took about a minute of it, with
+6 patterns on the placed 1.25 GHz netlist.
 
 Not run
 -------
